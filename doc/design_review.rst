@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each row gives a failing case that was worked
+through the plan, its severity, the fix that the specification now carries,
+and the test or run that covers it. Rows 15 to 18 come from a second reading
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At 8 bpp the slices code 16 Gb/s against a 10 Gb/s link, so the rate
+       buffers fill about 5 us into a frame. A gate that closes on a full
+       buffer also stops the buffer's read port, and the link never drains it.
+     - serious
+     - The rate buffer, its pointers and read port run on ungated core_clk.
+       The gate enable is reset, or work pending and room.
+     - workload run (fills both buffers and drains the frame), core reset
+       while a slice is idle
+   * - 2
+     - A chunk that must hold exactly one line fails on a textured line, and
+       noisy content at 6 bpp costs more than 18 bits a group at any QP.
+     - serious
+     - Chunks are fixed byte counts taken in order from the stream. The rate
+       model carries across lines, pads only on underflow, and a fallback
+       mode never exceeds the group budget.
+     - noisy 6 bpp and flat-then-textured runs against the model, whose rate
+       model asserts its bounds
+   * - 3
+     - An early history search on the set before the previous update picks an
+       entry at index N-3 to N-1 that the update evicted.
+     - serious
+     - The early search covers entries 0 to N-4 of the old set only. The three
+       new entries are compared in the loop and indices are remapped.
+     - history run with three new colours inserted just before a match on an
+       old one
+   * - 4
+     - A core reset after byte 300 of a packet flushes the FIFO, and a receiver
+       with no start-of-packet signal misframes every later packet.
+     - serious
+     - The lane side counts the open packet and closes it with filler bytes and
+       an inverted CRC.
+     - link model with a core reset, core reset run whose receiver stays framed
+   * - 5
+     - A frame start between two ring writes of a width change gives a width
+       that was never written.
+     - serious
+     - Ring writes go to staging. COMMIT copies staging into a snapshot, and
+       frame start copies the last committed snapshot.
+     - commit straddling a frame start
+   * - 6
+     - In shift mode lane_clk stops at its mux, so the forwarded clocks, lane
+       outputs and functional ports have no live clock.
+     - serious
+     - tx_lclk is generated from the lane mux output in shift. Every port has a
+       scan_clk budget or an asynchronous exception with its reason.
+     - sign-off timing (constrained, sdc, slack) in shift mode
+   * - 7
+     - The link strip lay inside both slice regions, and slice 1 also lost the
+       keep-out, leaving it packed to 76%.
+     - serious
+     - Disjoint regions, link strip at x 129 to 141 and y 38 to 142, slice
+       boundary at y = 120.
+     - floorplan check on the placed run, cell area per region
+   * - 8
+     - With RVT cells the lane leaves arrive at 305 ps and the tx_lclk pins at
+       434 ps, past the 350 ps limit.
+     - serious
+     - One tap drives four lane leaves, the branch is SLVT, and the lanes sit
+       between y = 40 and 118. Sub-budgets 230 ps to the leaves and 330 ps to
+       the pins at SS.
+     - lane insertion script after the lane tree is built
+   * - 9
+     - With 96 ps of setup uncertainty on tx_lclk the 50 ps output window is
+       empty.
+     - serious
+     - tx_lclk carries 10 ps for setup and hold, because data and clock leave
+       on one edge of one source.
+     - sign-off sdc check, per-lane window script at SS and FF
+   * - 10
+     - A 300 ps tree, an AO22 mux and a slice clock gate add up to 376 ps of
+       core_clk insertion.
+     - serious
+     - Slice gates at leaf level, SLVT clock buffers, 320 ps for mux and tree.
+     - skew and insertion script after clock tree synthesis
+   * - 11
+     - A 25 fF SRAM clock pin on a register leaf gives an 83 ps clock slew and
+       shifts its flops by 35 ps.
+     - serious
+     - Every SRAM has its own delay-matched clock leaf.
+     - sign-off clock slew, skew script
+   * - 12
+     - A 4-byte header leaves every packet 2 bytes into a 32-bit word.
+     - minor
+     - 6-byte header.
+     - bench lane checker, which requires every packet to end on lane 3
+   * - 13
+     - About 950 SRAM inputs may need five hold buffers each, missing from the
+       cell budget.
+     - minor
+     - The 50,000 cells are placed cells, and HISTORY_ENTRIES is set from the
+       growth measured at the first placement.
+     - cell count of the first placed run
+   * - 14
+     - Synthesis merges the four equal tx_v flops into one that drives pins
+       60 um apart, and two-corner repair buffers the lane outputs.
+     - serious
+     - A kept lane module with its own tx_v flop, dont_touch on its cells and
+       nets before repair, lane balance judged one corner at a time.
+     - per-lane window script at SS and FF, floorplan check of each lane's
+       launch flops
+   * - 15
+     - At 12 bpp with a flat left half and a noisy right half, slice 1 fills
+       its rate buffer while the packet due is slice 0's, and slice 0 waits
+       for a tile row that slice 1 must finish first.
+     - serious
+     - The rate model is 128 group budgets, so the streams of the two slices
+       differ by at most 576 bytes, and 576 + 1,008 + 16 < 2,048 keeps a whole
+       chunk in the slice that is due. A packet starts only with its whole
+       chunk present.
+     - model bound assertion, 12 bpp run on half-flat, half-noisy content
+   * - 16
+     - Frames back to back: the snapshot copy at the next frame start changes
+       bpp and chunk size while the previous frame's last lines are coded.
+     - serious
+     - A new frame's first block waits until the previous frame's last packet
+       has entered the link FIFO, and only then is the snapshot copied.
+     - commit straddling run with frames back to back
+   * - 17
+     - A lane reset after word 50 of a 170-word packet leaves the receiver
+       expecting 120 more words, and it never recovers its framing.
+     - serious
+     - After a lane reset the lane side sends 254 null words, which a receiver
+       skips where a header is due, and the core side resumes at a packet
+       boundary. A frame drop closes the open packet with an inverted CRC.
+     - link model with a lane reset, lane reset run
+   * - 18
+     - A commit whose ring_clk edge meets the core_clk edge of the frame-start
+       copy loads some bits of one commit and some of the next.
+     - serious
+     - The copy takes place under a lock: the core requests it, the ring side
+       freezes the snapshot and acknowledges through a synchronizer, and a
+       commit meanwhile waits for the release.
+     - commit straddling run, ring-to-core crossing in the sign-off crossing
+       check

@@ -1,0 +1,338 @@
+dsc_link specification
+======================
+
+dsc_link is the display stream compression bridge of one display pipe with its
+forwarded-clock panel link. It takes lossless delta-coded 8x2 pixel blocks from
+the GPU over a 128-bit AXI4-Stream, turns them into raster order, codes two
+slices side by side at 6 to 12 bits per pixel and sends the coded stream to the
+panel PHY over four byte lanes with a forwarded clock. It drives a panel of up
+to 1344 x 2992 pixels at 120 Hz. The block is implemented in ASAP7 and signed
+off at 1.0 GHz on core_clk at the SS corner (0.63 V, 100 C).
+
+The ports and registers are listed in the interface description. This document
+defines the formats, the behaviour and the implementation plan.
+
+Overview
+--------
+
+.. code-block:: text
+
+   s_axis (fetch_clk) -> input FIFO -> delta decoder -> reorder buffer
+        -> slice encoder 0 -+
+        -> slice encoder 1 -+-> link packer -> link FIFO -> lane stages -> tx_* (lane_clk)
+   ring_in (ring_clk) -> ring node -> staging -> committed snapshot -> core configuration
+
+======================  ==========  ===============================================
+unit                    clock       function
+======================  ==========  ===============================================
+input FIFO              fetch, core 8 entries of 130 bits, Gray-coded pointers
+delta decoder           core        one block every 8 cycles, frame control
+reorder buffer          core        four 256x128 SRAMs, two tile rows in ping-pong
+slice encoder (2)       core, gated prediction, quantization, history, size coding,
+                                    bit packer, rate control, 256x64 rate buffer
+link packer             core, lane  packets, CRC-16, link FIFO, lane side
+lane output stage (4)   lane        launch flops and forwarded-clock driver
+ring node               ring, core  register ring, staging, commit, snapshot
+clock and reset cells   all         clock muxes, reset synchronizers, clock gates
+======================  ==========  ===============================================
+
+Frame geometry
+--------------
+
+The frame width W is a multiple of 192 pixels from 192 to 1344, and the frame
+height H is a multiple of 2 lines from 2 to 2992. Each line is split into two
+slices of equal width SW = W/2. Slice 0 codes the left half and slice 1 the
+right half. A slice line holds SW/3 groups of three pixels.
+
+The coding rate is B bits per pixel, an integer from 6 to 12. The group budget
+is bpg = 3B bits, and each slice line owes exactly C = SW x B / 8 bytes to the
+link. C is always a multiple of 4 because SW is a multiple of 96.
+
+======================  ===========  =============  ==============
+quantity                1344 wide    minimum        note
+======================  ===========  =============  ==============
+slice width SW          672          96             W/2
+groups per slice line   224          32             SW/3
+chunk C at 8 bpp        672 bytes    96 bytes       SW x B / 8
+chunk C at 12 bpp       1008 bytes   144 bytes
+packet at 12 bpp        1016 bytes                  C + 8
+======================  ===========  =============  ==============
+
+Block format
+------------
+
+The input carries 8x2 pixel blocks of 8-bit RGB. Pixel i of a block sits at row
+i/8 and column i mod 8 (i from 0 to 15). Pixel 0 is the base pixel. For each
+component c (R, G, B in that order) the block gives a delta width w_c and
+fifteen deltas.
+
+A block is a bit string, packed from bit 0 of the first beat upward. Beat n
+holds bits 128n to 128n+127 in s_axis_tdata[127:0].
+
+=============================  ==========  ======================================
+bits                           field       meaning
+=============================  ==========  ======================================
+[7:0], [15:8], [23:16]         base        R, G and B of pixel 0
+[27:24], [31:28], [35:32]      width       w_R, w_G, w_B, 0 to 8 (9 to 15 read as 8)
+from 36                        deltas R    pixels 1 to 15, w_R bits each
+then                           deltas G    pixels 1 to 15, w_G bits each
+then                           deltas B    pixels 1 to 15, w_B bits each
+=============================  ==========  ======================================
+
+Each delta is a w_c-bit two's complement number d with its least significant
+bit at the lowest bit number, pixel 1 first, and the pixel's component is
+(base_c + d) mod 256. A width of 0 means that every pixel equals the base. A
+block is 36 + 15(w_R + w_G + w_B) bits long, at most 396, so it takes one to
+four beats. The bits after its end are ignored.
+
+A block ends at the beat with s_axis_tlast high. A block whose tlast comes
+before its bits end reads the missing bits as 0. Beats after the fourth are
+dropped up to and including the one with tlast. s_axis_tuser is read on the
+first beat of a block and marks the first block of a frame.
+
+Blocks arrive in raster order of tile rows. A tile row is two lines, and holds
+W/8 blocks from left to right. A frame holds H/2 tile rows.
+
+Frames
+------
+
+A block with tuser high starts a frame. The core takes the frame's geometry,
+rate and thresholds from the committed snapshot of the ring registers at that
+moment, and keeps them until the frame has been sent.
+
+- A block with tuser low that arrives while no frame is open is dropped.
+- A frame is complete when all its W x H / 16 blocks have been received.
+  Blocks with tuser low after that are dropped.
+- A block with tuser high that arrives while the previous frame is complete
+  waits until the last packet of that frame has entered the link FIFO. Only
+  then is the snapshot copied and the new frame started, so a frame never runs
+  with the next frame's configuration.
+- A block with tuser high that arrives while the previous frame is incomplete
+  drops that frame (a frame drop). The decoder, reorder buffer and slice
+  encoders are flushed, coded bytes that have not started a packet are
+  discarded, and a packet that has started is closed with filler bytes and an
+  inverted CRC. The new frame then starts.
+
+Slice coding
+------------
+
+Each slice codes its pixels line by line, left to right, one group of three
+pixels at a time. A slice keeps the reconstructed values of its previous line,
+a history of recent reconstructed pixels and a rate model, all of which are
+cleared at frame start.
+
+Prediction
+~~~~~~~~~~
+
+For group g of line y, the pixels are x = 3g, 3g+1 and 3g+2 of the slice line,
+numbered i = 0, 1, 2. For each component, a is the reconstructed value of the
+pixel just left of the group. At the start of a line (g = 0) a is the
+reconstructed value above pixel 0 if y > 0, and 128 on line 0.
+
+On line 0 the prediction of every pixel is P_i = a. On the other lines,
+b_i is the reconstructed value above pixel i, c_i the one above and to its
+left (above pixel 0 itself when x = 0), and
+
+.. code-block:: text
+
+   P_i = median(a, b_i, a + b_i - c_i)
+
+The median lies between a and b_i, so it needs no clipping. All three pixels of
+a group are predicted from the same a, which is what lets the slice code one
+group every three cycles.
+
+Quantization and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group is coded at a quantization parameter QP from 0 to 7, given by rate
+control. With r = (1 << QP) >> 1, each residual e_i = x_i - P_i becomes
+
+.. code-block:: text
+
+   q_i = sign(e_i) * ((|e_i| + r) >> QP)
+   recon_i = clamp(P_i + q_i * 2^QP, 0, 255)
+
+The size s_c of a component is the smallest s from 0 to 9 for which all three
+q_i lie in [-2^(s-1), 2^(s-1) - 1], and 0 when all three are 0.
+
+Indexed color history
+~~~~~~~~~~~~~~~~~~~~~
+
+The history holds N = HISTORY_ENTRIES reconstructed pixels (RGB), N a power of
+two from 8 to 32, index 0 the most recent. It is all zeros at frame start.
+After every group, whatever its mode, the three reconstructed pixels are
+inserted at the front (pixel 2 at index 0, pixel 1 at 1, pixel 0 at 2) and
+every older entry moves down three places. Entries that move past N - 1 are
+evicted.
+
+Source pixel i hits entry j when the largest component error |x_i - h_j| is
+at most r, with r from the group's QP. The pixel's index is the lowest j that
+it hits. A group may use the history when all three pixels hit, and each pixel
+then reconstructs to its entry. The zero entries of frame start are valid
+entries.
+
+The search set is the history just after the previous group's update. Entries
+3 to N - 1 of that set are entries 0 to N - 4 of the set before the previous
+update, which is why the search over them can start one group early. Entries 0
+to 2 are the previous group's reconstructed pixels and are compared as soon as
+they are known.
+
+Modes and code
+~~~~~~~~~~~~~~
+
+=============  ======  =============================================  ====================
+mode           prefix  body                                           bits
+=============  ======  =============================================  ====================
+predictive     0       per component: s_c ones, a zero, q_0 q_1 q_2   4 + 4(s_R + s_G + s_B)
+                       in s_c bits each
+history        10      index_0, index_1, index_2 in log2(N) bits      2 + 3 log2(N)
+fallback       11      per component: the top k bits of pixel 1       2 + 3k
+=============  ======  =============================================  ====================
+
+The fallback width is k = min(8, (bpg - 2) / 3), rounded down, so a fallback
+group never exceeds the group budget (17 bits at 6 bpp, 23 at 8 bpp, 26 at
+12 bpp). In fallback mode all three pixels reconstruct to the top k bits of
+pixel 1 with the middle of the remaining range below them, that is
+(x_1 with its low 8 - k bits cleared) + ((1 << (8 - k)) >> 1).
+
+The mode is chosen as follows. The preferred mode is history if the group may
+use the history and its code is strictly shorter than the predictive one, and
+predictive otherwise. The preferred mode is used if the rate model allows its
+size (below). Otherwise the group is coded in fallback mode.
+
+All fields are written most significant bit first, and the stream is packed
+into bytes most significant bit first. The slice's coded stream is the
+concatenation of its groups and padding, over the whole frame.
+
+Rate control
+~~~~~~~~~~~~
+
+Rate control keeps a model of the receiver's buffer. Its level F counts the
+bits coded so far, less the budget of bpg bits for each group so far, plus D.
+The model size D is 128 group budgets (128 x bpg bits, 2,304 bits at 6 bpp and
+4,608 at 12 bpp), and F starts at D at frame start. F never leaves 0 to D:
+
+- a group whose size s would give F + s - bpg > D is coded in fallback mode
+  instead, which never raises F;
+- after a group, if F + s - bpg < 0, zero bits are appended to the stream
+  (padding) until F = 0;
+- after the last group of the frame, and after its own padding, zero bits are
+  appended until F = D.
+
+So a slice is never ahead of its budget, and never behind it by more than D.
+Every frame therefore carries exactly H x C bytes per slice, and every chunk is
+full.
+
+The QP of each group is the number of the seven ring thresholds T0 to T6 that
+F exceeds (F > Tk) at the start of the group, with F as left by the previous
+group and its padding.
+
+Rate buffer and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice writes its bytes into a 2,048-byte rate buffer, from which the link
+packer reads. The slice stops before a group when fewer than 16 bytes are free,
+enough for the longest group (112 bits).
+
+A deadlock could arise when one slice is stopped for room while the packet due
+next belongs to the other slice, and that slice waits for input that only the
+first slice's progress can release (they share the reorder buffer). It cannot
+happen while D/8 + C + 16 < 2,048, because the coded streams of the two slices
+never differ by more than D bits at the same group, so the slice that is due
+always holds a whole chunk. At 12 bpp D/8 + C + 16 = 576 + 1,008 + 16 = 1,600.
+
+Packets and lanes
+-----------------
+
+The link carries packets that alternate between slice 0 and slice 1. Packet j
+of a slice carries that slice's coded bytes jC to (j + 1)C - 1, its chunk j, so
+a frame has 2H packets. A packet is a 6-byte header, the chunk and a CRC-16, a
+whole number of 32-bit words.
+
+=======  =========================================================
+byte     header field
+=======  =========================================================
+0        0xA5
+1        bit 0 slice, bit 1 first packet of the frame (slice 0, chunk 0
+         only), bit 2 last packet of the slice in this frame (chunk
+         H - 1), bit 3 zero, bits 7:4 B
+2, 3     chunk number j, most significant byte first
+4, 5     chunk length C in bytes, most significant byte first
+=======  =========================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR) over the header and the chunk, sent most significant
+byte first. A packet that has to be closed early is completed with 0x00 bytes
+and carries the inverted CRC of what it holds, so the receiver drops it and
+stays framed.
+
+Byte k of a packet is word k/4, and goes on lane k mod 4. All four lanes carry
+one word together: tx_d<n> is byte 4m + n of word m. A null word is a word of
+zero bytes with tx_v high. A receiver skips null words where a header is due,
+and the header's first byte is never zero.
+
+The PHY takes every word that has tx_v high. The lane side registers tx_rdy,
+and tx_v is low at a lane_clk edge whenever any tx_rdy bit was low two edges
+before.
+
+Resets
+------
+
+Each of the four resets (core_rst_n, fetch_rst_n, lane_rst_n, ring_rst_n) is
+asynchronous at its port, synchronized by two flops in its own domain, and
+used synchronously. Each must be held low for at least 100 ns, ten ring_clk
+cycles, which is long enough for every crossing handshake that it clears.
+
+A reset of one domain flushes every crossing that the domain touches. The
+other side of the crossing holds off until the reset has ended and the
+crossing's handshake has completed.
+
+===========  ==============================================================
+reset        effect
+===========  ==============================================================
+fetch        input FIFO emptied; s_axis_tready low until both sides are out
+             of reset. The open frame becomes incomplete and is dropped at
+             the next frame start.
+core         decoder, reorder buffer, slices, link packer core side and the
+             active configuration reset; the input FIFO and link FIFO are
+             emptied. The lane side completes the open packet with filler
+             and an inverted CRC, then sends nothing until a new frame.
+lane         link FIFO emptied. The core side discards the rest of its open
+             packet and waits. After the reset the lane side sends 254 null
+             words (the longest packet) and then resumes at the next packet.
+ring         staging and committed registers return to their reset values.
+             The core keeps its active configuration.
+===========  ==============================================================
+
+Ring configuration
+------------------
+
+The ring carries 3-byte transactions on consecutive valid ring_clk cycles:
+a hop byte, a command byte and a data byte. A cycle with ring_in_valid low
+starts a new transaction. Every byte leaves on ring_out one ring_clk cycle
+after it arrived.
+
+========  ==============================================================
+byte      meaning
+========  ==============================================================
+hop       bit 7 done, bits 6:0 hop count
+command   bit 7 write, bits 6:0 register address
+data      write data, or the read value on the way out
+========  ==============================================================
+
+A node passes a transaction whose done bit is set unchanged. It decrements a
+non-zero hop count. A transaction with hop count 0 is its own: it sets the
+done bit, performs the write, or replaces the data byte with the register's
+value.
+
+Writes go to a staging set. A write to COMMIT copies the staging set into the
+committed snapshot. At frame start the core copies the committed snapshot
+under a lock: it requests the copy, the ring side acknowledges with the
+snapshot frozen, and a commit that arrives meanwhile waits until the core
+releases the lock. STATUS.APPLIED is set when a frame has started with the
+last commit and cleared by the next commit.
+
+Implementation
+--------------
+
+Package constants are in dsc_pkg. HISTORY_ENTRIES is 16.
