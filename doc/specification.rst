@@ -320,7 +320,9 @@ command   bit 7 write, bits 6:0 register address
 data      write data, or the read value on the way out
 ========  ==============================================================
 
-A node passes a transaction whose done bit is set unchanged. It decrements a
+A node passes a transaction whose done bit is set unchanged. The node keeps
+counting bytes through a ring reset, so the rest of a transaction that began
+during the reset also passes unchanged. It decrements a
 non-zero hop count. A transaction with hop count 0 is its own: it sets the
 done bit, performs the write, or replaces the data byte with the register's
 value.
@@ -331,6 +333,118 @@ under a lock: it requests the copy, the ring side acknowledges with the
 snapshot frozen, and a commit that arrives meanwhile waits until the core
 releases the lock. STATUS.APPLIED is set when a frame has started with the
 last commit and cleared by the next commit.
+
+Clocks and modes
+----------------
+
+==========  ============  =======  =============  ====================================
+clock       port          period   edge           relation
+==========  ============  =======  =============  ====================================
+core_clk    core_clk      1.000 ns west           main clock
+fetch_clk   fetch_clk     1.250 ns west           asynchronous to core_clk
+lane_clk    lane_clk      3.200 ns south          asynchronous to core_clk, beside the
+                                                  PLL keep-out
+ring_clk    ring_clk      10.0 ns  north          asynchronous to all
+scan_clk    scan_clk      10.0 ns  west           shift mode only
+tx_lclk0-3  tx_lclk[3:0]  3.200 ns east           generated from lane_clk at the ports
+==========  ============  =======  =============  ====================================
+
+The sign-off modes are func and shift. In shift, scan_mode and scan_en are 1,
+and a clock mux at the root of each domain selects scan_clk, so every register
+is clocked by scan_clk. ASAP7 has no mux cell, so the mux is an AO22 with an
+inverter on the select. Every clock carries 3% of its period as setup
+uncertainty and 10 ps for hold, with 5% on-chip variation on cells and nets.
+The SRAMs have a typical view only and carry 10%.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each lane has one leaf of the lane_clk tree. It clocks the lane's nine launch
+flops and drives a forwarded-clock buffer whose delay matches the flops'
+clock-to-output and output buffer, so data and tx_lclk leave on the same
+edge. The PHY samples on the falling edge with 600 ps of setup and hold, which
+leaves the data 1.0 ns of margin on each side at 312.5 MHz. The binding limit
+is the block's own: tx_d and tx_v must change within 50 ps of tx_lclk's
+rising edge at the pins.
+
+The data and the forwarded clock share the period's jitter, so tx_lclk
+carries 10 ps of uncertainty for setup and hold. With 3% (96 ps) the window
+would be empty, because setup would need the data 46 ps before the edge and
+hold 40 ps after it. With 10 ps the data may land within plus or minus 40 ps
+of its clock at the pins.
+
+The lane_clk tree is placed by script. From the south pin it runs north along
+the keep-out's west side and then east above the keep-out to one tap at the
+centre of the lane group, which drives the four lane leaves over an H-shaped
+wire. The branch (mux, trunk, tap, leaves, forwarded-clock drivers and launch
+flops, about 70 cells) is SLVT. The forwarded-clock driver adds about 100 ps,
+so the budget at SS with derate is 230 ps to the lane leaves and 330 ps to the
+tx_lclk pins, against the limit of 350 ps. The four tx_lclk pins must lie
+within 150 ps of each other.
+
+Core and fetch trees
+~~~~~~~~~~~~~~~~~~~~
+
+core_clk and fetch_clk trees are built by the tree builder with SLVT buffers
+and a wire model for M5, with skew under 80 ps and insertion under 350 ps.
+The budget is 320 ps for mux and tree, because an AO22 mux costs 39 to 51 ps
+and a clock gate level 37 to 48 ps at SS. The slice gates are split into
+several ICGs at leaf level with one enable, so a gate replaces a tree level
+instead of adding one. Every SRAM clock pin (25 fF) has a leaf of its own,
+delay-matched to the register leaves.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 3:2, taller than wide, at 52% starting
+utilization of standard cells and macros over the core. Coordinates are in
+micrometres from the south-west corner of the first outline (141 x 212 um),
+and scale with the outline.
+
+==============  ===============================  ============  ====================================
+region          x                                y             contents
+==============  ===============================  ============  ====================================
+PLL keep-out    106 to 141                       0 to 35       nothing on M1 to M7
+west strip      0 to 24                          0 to 212      AXI pins, input FIFO, delta decoder
+reorder block   24 to 72                         22 to 190     SRAMs 0 and 2 in the west column
+                                                               with pins east, SRAMs 1 and 3 in
+                                                               the east column with pins west, a
+                                                               14 um channel between them
+slice 0         72 to 129, and 129 to 141        120 to 212    line SRAMs at the north edge, rate
+                above y = 142                                  buffer above y = 120, pins east
+slice 1         72 to 129                        0 to 120      line SRAMs at the south edge west
+                                                               of the keep-out, rate buffer below
+                                                               y = 120, pins east
+link strip      129 to 141                       38 to 142     link packer, link FIFO, lane stages
+==============  ===============================  ============  ====================================
+
+The regions are disjoint. Each slice has about 4,300 um2 beside its 1,756 um2
+of SRAM. The slice boundary sits at y = 120 rather than at the midline,
+because slice 1 loses area to the keep-out. The 177 um of east edge above the
+keep-out hold the lanes between y = 40 and 118, lane 0 to the north, each with
+its tx_lclk in the middle of its pins.
+
+Pins lie on M4 and M6 on the west and east edges and on M5 and M7 on the
+north and south edges. The AXI pins are centred on core_clk at the middle of
+the west edge and the scan pins sit at its south end. The ring pins are on
+the north edge, and lane_clk and lane_rst_n on the south edge just west of
+the keep-out.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+and an M8 and M9 mesh, whose M9 straps are the block's supply pins. Only M8
+and M9 cross the keep-out. Each SRAM's M4 supply pins are reached by M5 straps
+over it. For IR analysis the SRAMs count at 3.0 mW (256x128), 1.5 mW
+(256x64) and 1.0 mW (256x32), 21 mW together, and the static drop must stay
+within 2.5% on VDD and on VSS.
+
+Scan
+----
+
+Scan is full, in eight chains balanced in length and stitched by location
+after placement. SDFHx1 has an inverting output, so the chains invert. A
+chain changes clock domain only through a DLLx1 lockup latch and never ends
+on the first stage of a synchronizer. The slice clock gates hold their test
+enable at 1 in shift mode.
 
 Implementation
 --------------

@@ -1,0 +1,129 @@
+{
+  "top": "dsc_link",
+  "files": [
+    "rtl/dsc_pkg.sv",
+    "rtl/dsc_bit_packer.sv",
+    "rtl/dsc_clock_gate.sv",
+    "rtl/dsc_clock_mux.sv",
+    "rtl/dsc_config_commit.sv",
+    "rtl/dsc_config_shadow.sv",
+    "rtl/dsc_crc16.sv",
+    "rtl/dsc_delta_decoder.sv",
+    "rtl/dsc_frame_control.sv",
+    "rtl/dsc_input_fifo.sv",
+    "rtl/dsc_lane_control.sv",
+    "rtl/dsc_lane_output.sv",
+    "rtl/dsc_link.sv",
+    "rtl/dsc_link_fifo.sv",
+    "rtl/dsc_link_packer.sv",
+    "rtl/dsc_rate_buffer_port.sv",
+    "rtl/dsc_rate_control.sv",
+    "rtl/dsc_reorder_buffer.sv",
+    "rtl/dsc_reset_sync.sv",
+    "rtl/dsc_ring_node.sv",
+    "rtl/dsc_slice_coder.sv",
+    "rtl/dsc_slice_encoder.sv",
+    "rtl/dsc_slice_history.sv",
+    "rtl/dsc_slice_line_buffer.sv",
+    "rtl/dsc_slice_mode_select.sv",
+    "rtl/dsc_slice_predictor.sv",
+    "rtl/dsc_sram_256x128.sv",
+    "rtl/dsc_sram_256x32.sv",
+    "rtl/dsc_sram_256x64.sv",
+    "rtl/dsc_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fetch_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fetch_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dsc_link_tb",
+    "files": [
+      "tb/dsc_link_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=content",
+      "+test=history",
+      "+test=stress +seed=2",
+      "+test=ring +seed=3",
+      "+test=reset_alone +seed=4",
+      "+test=reset_all +seed=5",
+      "+test=reset_sweep_input",
+      "+test=reset_sweep_link"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dsc_link_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_link_mpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
