@@ -264,7 +264,10 @@ The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
 reflection, no final XOR) over the header and the chunk, sent most significant
 byte first. A packet that has to be closed early is completed with 0x00 bytes
 and carries the inverted CRC of what it holds, so the receiver drops it and
-stays framed.
+stays framed. A packet that has to be closed before its length field has gone
+out is sent as an empty packet instead: its header with a zero length field,
+followed by the inverted CRC, two words in all. A receiver drops every packet
+whose length field is zero, whatever its CRC.
 
 Byte k of a packet is word k/4, and goes on lane k mod 4. All four lanes carry
 one word together: tx_d<n> is byte 4m + n of word m. A null word is a word of
@@ -294,12 +297,18 @@ fetch        input FIFO emptied; s_axis_tready low until both sides are out
              of reset. The open frame becomes incomplete and is dropped at
              the next frame start.
 core         decoder, reorder buffer, slices, link packer core side and the
-             active configuration reset; the input FIFO and link FIFO are
-             emptied. The lane side completes the open packet with filler
-             and an inverted CRC, then sends nothing until a new frame.
+             active configuration reset; the input FIFO is emptied. The lane
+             side flushes the link FIFO and completes the open packet with
+             filler and an inverted CRC, then sends nothing until a new
+             frame. The core side writes the link FIFO again only after the
+             lane side's flush has ended.
 lane         link FIFO emptied. The core side discards the rest of its open
              packet and waits. After the reset the lane side sends 254 null
-             words (the longest packet) and then resumes at the next packet.
+             words and then resumes at the next packet. A receiver cut off in
+             mid-packet needs at most the longest packet less two words (252)
+             to reach a header position, so two words are margin. A packet of
+             a dropped frame that the flush has already removed is not closed
+             again.
 ring         staging and committed registers return to their reset values.
              The core keeps its active configuration.
 ===========  ==============================================================

@@ -78,8 +78,9 @@ def mixed(width, height, seed):
 
 def palette_slice(groups_per_line, height, entries, rng, palette):
     """History-heavy content of one slice, in episodes of 16 groups. A fresh colour X enters at the first
-    group, four groups reuse other colours, three new colours then push X out, and the next group needs X.
-    The remaining groups reuse colours from the history."""
+    group as pixel 0 (index 2 after the update), filler groups move it to index N-3 or beyond, three new
+    colours then push X out, and the next group needs X. The remaining groups reuse colours from the history."""
+    evict_step = 1 + (entries - 3) // 3
     recent = []
     lines = []
     marked = None
@@ -99,9 +100,9 @@ def palette_slice(groups_per_line, height, entries, rng, palette):
             elif step == 0:
                 marked = fresh(1)[0]
                 group = [marked] + rng.sample(live, 2)
-            elif step == 5:
+            elif step == evict_step:
                 group = fresh(3, (marked,))
-            elif step == 6:
+            elif step == evict_step + 1:
                 group = [marked] + rng.sample(live, 2)
                 rng.shuffle(group)
                 marked = None
@@ -275,7 +276,7 @@ def build_cases(entries, only=None):
         case = Case("history", "24-colour palette, groups reuse colours in the history; in every 16 groups "
                                "a colour enters, three new colours evict it and the next group needs it")
         high = [2900, 2950, 3000] + [dm.THRESHOLD_MASK] * 4
-        case.add_frame(config(192, 6, 8, high), history_content(192, 6, entries, 606))
+        case.add_frame(config(192, 8, 8, high), history_content(192, 8, entries, 606))
         cases.append(case)
 
     if wanted("commit_straddle"):

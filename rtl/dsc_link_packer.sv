@@ -178,7 +178,7 @@ module dsc_link_packer
       // a drop closes the open packet through the lane side, unless a lane flush already took it
       if (frame_drop) begin
         state <= NO_FRAME;
-        if (state == WRITING && !write_last && !core_hold) begin
+        if (state == WRITING && !write_last) begin
           abort_pending <= 1'b1;
         end
       end

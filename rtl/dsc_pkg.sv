@@ -1,7 +1,7 @@
 package dsc_pkg;
 
   // history depth per slice, a power of two from 8 to 32
-  localparam int HISTORY_ENTRIES = 16;
+  localparam int HISTORY_ENTRIES = 8;
   localparam int HISTORY_INDEX_BITS = $clog2(HISTORY_ENTRIES);
 
   // frame limits
