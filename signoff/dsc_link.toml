@@ -1,0 +1,127 @@
+include = "signoff/dsc_link.limits.toml"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_link_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_link_shift.sdc"]
+
+# memories
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# input FIFO, fetch_clk to core_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.write_gray", "u_input_fifo.write_binary[3]"]
+reason = "Gray-coded input FIFO write pointer, whose top bit equals the binary count's, so synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.read_gray", "u_input_fifo.read_binary[3]"]
+reason = "Gray-coded input FIFO read pointer back to the fetch side, whose top bit equals the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.entries"]
+reason = "input FIFO words, written before the write pointer moves and read only below the synchronized write pointer"
+
+# link FIFO, core_clk to lane_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_link_fifo.write_gray", "u_link.u_link_fifo.write_binary[4]", "u_link.u_link_fifo.read_gray", "u_link.u_link_fifo.read_binary[4]"]
+reason = "Gray-coded link FIFO write and read pointers, whose top bits equal the binary counts'"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_link_fifo.entries"]
+reason = "link FIFO words, read by the lane side only below the synchronized write pointer"
+
+# reset handshakes between the FIFO sides
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset_held", "u_fetch_reset_sync.reset_held", "u_input_fifo.core_ack_delay[2]", "u_input_fifo.fetch_ack_delay[2]", "u_link.u_link_fifo.flushing"]
+reason = "a side's reset and its acknowledgement, level signals held until the other side has answered"
+
+# configuration snapshot, ring_clk to core_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_shadow.ring_state"]
+reason = "ring side of the copy handshake, stepping one bit at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_shadow.cfg_snapshot"]
+reason = "configuration snapshot, frozen while the ring side grants the lock, and copied only when the synchronized ring state shows the grant"
+
+# copy handshake and status, core_clk to ring_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_shadow.core_state"]
+reason = "core side of the copy handshake, stepping one bit at a time, from which the ring side counts frames and sets STATUS"
+
+# resets in shift mode
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fetch_rst_n", "lane_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each sampled only by its two-flop synchronizer, whose output scan_mode masks"
+
+# resets in functional mode
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized by two flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fetch_rst_n"]
+modes = ["func"]
+reason = "asynchronous fetch reset pin, synchronized by two flops on fetch_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+modes = ["func"]
+reason = "asynchronous lane reset pin, synchronized by two flops on lane_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, synchronized by two flops on ring_clk"
