@@ -91,15 +91,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=content",
       "+test=history",
+      "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=ring +seed=3",
       "+test=reset_alone +seed=4",
       "+test=reset_all +seed=5",
+      "+test=reset_all +seed=6",
       "+test=reset_sweep_input",
       "+test=reset_sweep_link"
     ]

@@ -64,4 +64,7 @@ address  name         type  reset      meaning
 0x1F     COMMIT       WO               any write commits the staging set
 =======  ===========  ====  =========  ==========================================
 
-Threshold Tk resets to 384(k + 1). Other addresses read 0 and ignore writes.
+Threshold Tk resets to 384(k + 1). STATUS bits 3:1 read 0, and STATUS reads
+0x00 after a ring reset. COMMIT and the other addresses read 0 and ignore
+writes. A staging register reads back the value written, even when it is out
+of range.

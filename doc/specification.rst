@@ -275,8 +275,8 @@ zero bytes with tx_v high. A receiver skips null words where a header is due,
 and the header's first byte is never zero.
 
 The PHY takes every word that has tx_v high. The lane side registers tx_rdy,
-and tx_v is low at a lane_clk edge whenever any tx_rdy bit was low two edges
-before.
+and the word launched at lane_clk edge k + 2 has tx_v low whenever any tx_rdy
+bit was low at edge k.
 
 Resets
 ------
@@ -304,7 +304,8 @@ core         decoder, reorder buffer, slices, link packer core side and the
              lane side's flush has ended.
 lane         link FIFO emptied. The core side discards the rest of its open
              packet and waits. After the reset the lane side sends 254 null
-             words and then resumes at the next packet. A receiver cut off in
+             words (also after power-up) and then resumes at the next
+             packet. A receiver cut off in
              mid-packet needs at most the longest packet less two words (252)
              to reach a header position, so two words are margin. A packet of
              a dropped frame that the flush has already removed is not closed
@@ -317,8 +318,9 @@ Ring configuration
 ------------------
 
 The ring carries 3-byte transactions on consecutive valid ring_clk cycles:
-a hop byte, a command byte and a data byte. A cycle with ring_in_valid low
-starts a new transaction. Every byte leaves on ring_out one ring_clk cycle
+a hop byte, a command byte and a data byte. Transactions may follow back to
+back. A cycle with ring_in_valid low starts a new transaction, and a
+transaction cut short by it has no effect. Every byte leaves on ring_out one ring_clk cycle
 after it arrived.
 
 ========  ==============================================================
