@@ -1,0 +1,96 @@
+Verification
+============
+
+The design is verified against a bit-exact Python reference model. The model
+codes frames from AXI beats to lane words, and writes the test cases that the
+self-checking top-level testbench replays. The link framing and lane flow
+control are also model-checked in Murphi, as described in the link model
+document.
+
+Reference model
+---------------
+
+model/dsc_model.py implements the specification: block decoding, frame rules,
+slice coding with rate control, packets and lane words. It checks its own
+bounds while it runs (0 <= F <= D, every group at most 112 bits, exactly H x C
+bytes per slice and frame, the two slices' streams within D bits, and the
+rate-buffer bound), and it decodes every case from its lane words and compares
+the pixels with the encoder's reconstruction.
+
+model/make_cases.py writes the cases into tests/cases with fixed seeds, and
+``make cases`` runs it. With ``--check`` it regenerates into a scratch folder
+and fails if a committed file differs. The cases depend on HISTORY_ENTRIES,
+which the generator reads from the package.
+
+Case files
+----------
+
+=============  ==============================================================
+file           contents
+=============  ==============================================================
+beats.hex      line 0 the beat count N, then N lines of 33 hex digits:
+               tuser at bit 129, tlast at bit 128, tdata below
+ring.hex       line 0 the write count, then {frame, address, data} in 6 hex
+               digits: writes made after frame - 1 has started and before
+               frame's first beat
+lanes.hex      line 0 the word count M, then M words in link order, the byte
+               of lane n at bits 8n + 7 to 8n, no null words
+packets.txt    one line a packet: frame, first word in lanes.hex, header
+               bytes 0 to 5, CRC
+case.txt       geometry, rate, content and per-slice statistics
+=============  ==============================================================
+
+===============  ====================  =====================================================
+case             geometry              content
+===============  ====================  =====================================================
+workload         1344 x 16, 8 bpp      smooth gradients with mild texture
+noisy6           192 x 8, 6 bpp        uniform random pixels, mostly fallback
+flat_textured8   384 x 8, 8 bpp        flat lines, then random lines that fill the model
+bpp12            192 x 6, 12 bpp       columns of smooth, random, flat and palette content
+history          192 x 8, 8 bpp        a 24-colour palette, with three new colours inserted
+                                       just before a match on an evicted entry
+commit_straddle  three frames          width, height, bpp and thresholds change between
+                                       frames
+resets           192 x 4, 8 bpp        base frame sent again after each reset scenario
+decoder          192 x 4, 8 bpp        random and over-wide delta widths, early and late
+                                       tlast, extra beats, stray blocks
+starve12         1344 x 6, 12 bpp      left half flat, right half random
+===============  ====================  =====================================================
+
+Testbench
+---------
+
+tb/dsc_link_tb.sv drives the ports at their real clock periods and checks
+every packet on the lanes: sync byte, slice alternation and chunk order,
+flags, length, CRC, the end of every packet on lane 3, and equal tx_v on all
+lanes. Each lane is sampled on the falling edge of its tx_lclk. Good packets
+are compared word for word with lanes.hex. A packet with an inverted CRC is
+a deliberate drop, allowed only after a reset or a frame drop, and its tail
+must be zero filler. The tx_rdy rule, the ports during and right after each
+reset, and the one-cycle ring pass-through are checked all the time. A
+watchdog stops every run at 400 us of simulated time.
+
+===================  ========================================================================
+run                  checks
+===================  ========================================================================
+workload             the workload case word for word; prints the burst and link figures
+content              noisy6, flat_textured8 and bpp12, each bit-exact
+history              history, decoder and starve12
+stress               random per-lane tx_rdy, random AXI gaps, ring reads during traffic
+ring                 register reset values, reads and writes, pass-through, cut and
+                     back-to-back transactions, clipping, commit_straddle with half of the
+                     writes before a frame start, a COMMIT swept around a frame start
+reset_alone          each reset alone in mid-traffic: core reset in mid-packet (one packet
+                     closed, receiver stays framed), fetch reset in mid-frame, lane reset in
+                     mid-packet (254 null words), ring reset; an access in the first cycle
+                     after each reset; a frame dropped by an early tuser
+reset_all            all four resets together for 100 ns at seeded times, then a clean frame
+reset_sweep_input    fetch and core resets swept over the cycles of a beat's FIFO crossing
+reset_sweep_link     core and lane resets swept over the cycles of a word's link crossing
+===================  ========================================================================
+
+The workload run prints two figures. ``burst_pixels_per_kcycle`` counts the
+pixels of the first three tile rows over the core cycles from the first beat
+of block 0 to the first beat of tile row 3, with beats offered back to back.
+``link_mpixels_per_s`` is the payload rate over the second half of the
+frame's packets, timed between their header words, with tx_rdy high.
