@@ -66,6 +66,9 @@ module dsc_delta_decoder
   logic [2:0][REGION_BITS-1:0] aligned;
   logic [2:0][7:0] even_delta;
   logic [2:0][7:0] odd_delta;
+  logic [2:0][7:0] first_delta;
+  logic [2:0][7:0] second_delta;
+  logic [2:0][7:0] held_delta;
 
   // sample stage, one cycle behind the engine
   logic         sample_valid;
@@ -242,26 +245,28 @@ module dsc_delta_decoder
       width <= slot_width;
     end else if (engine_advance) begin
       for (int c = 0; c < 3; c++) begin
-        region[c] <= region[c] >> ((engine_cycle == 3'd0) ? {1'b0, width[c]} : {width[c], 1'b0});
+        region[c] <= region[c] >> {width[c], 1'b0};
       end
     end
   end
 
+  // the region drops two fields every cycle, so the second field of a cycle
+  // is held over as the even delta of the next and the shifter has no
+  // special first step
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic [7:0] first_delta;
-      logic [7:0] second_delta;
       logic [7:0] second_field;
       second_field = 8'(region[c][15:0] >> width[c]);
-      first_delta = extend_delta(region[c][7:0], width[c]);
-      second_delta = extend_delta(second_field, width[c]);
-      if (engine_cycle == 3'd0) begin
-        even_delta[c] = '0;
-        odd_delta[c] = first_delta;
-      end else begin
-        even_delta[c] = first_delta;
-        odd_delta[c] = second_delta;
-      end
+      first_delta[c] = extend_delta(region[c][7:0], width[c]);
+      second_delta[c] = extend_delta(second_field, width[c]);
+      even_delta[c] = (engine_cycle == 3'd0) ? 8'd0 : held_delta[c];
+      odd_delta[c] = first_delta[c];
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (engine_advance) begin
+      held_delta <= second_delta;
     end
   end
 

@@ -53,6 +53,8 @@ module dsc_input_fifo (
   logic       pop;
   logic [3:0] read_binary_next;
   logic [3:0] read_gray_next;
+  logic [DEPTH-1:0] read_select;
+  logic [ENTRY_BITS-1:0] read_entry;
 
   // reset crossings
   // never reset, so that a side can acknowledge the other's reset while it is
@@ -159,15 +161,27 @@ module dsc_input_fifo (
   assign pop = beat_valid & beat_ready;
   assign read_binary_next = read_binary + {3'b000, pop};
   assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
-  assign {beat_user, beat_last, beat_data} = entries[read_binary[2:0]];
+  assign {beat_user, beat_last, beat_data} = read_entry;
+
+  // one-hot read select, so the output is a flat and-or of the entries
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_entry = read_entry | ({ENTRY_BITS{read_select[i]}} & entries[i]);
+    end
+  end
 
   always_ff @(posedge core_clock) begin
     if (core_hold_delay[1]) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_gray_next;
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
     end
   end
 

@@ -66,6 +66,7 @@ module dsc_reorder_buffer
   logic [1:0][17:0][23:0] queue;
   logic [1:0][15:0][23:0] column_pixel;
   logic [1:0][4:0]   queue_count;
+  logic [1:0][1:0]   queue_head;
   logic [1:0][7:0]   output_group;
   logic [1:0]        output_line;
   logic [1:0][10:0]  output_tile_row;
@@ -276,27 +277,37 @@ module dsc_reorder_buffer
       grp_valid[s] = (queue_count[s] >= 5'd3);
       queue_pop[s] = grp_valid[s] & grp_ready[s];
       queue_load[s] = (&holding_valid[s]) & (queue_count[s] < 5'd3);
-      grp_pixels[s] = {queue[s][2], queue[s][1], queue[s][0]};
+      case (queue_head[s])
+        2'd0: grp_pixels[s] = {queue[s][2], queue[s][1], queue[s][0]};
+        2'd1: grp_pixels[s] = {queue[s][3], queue[s][2], queue[s][1]};
+        default: grp_pixels[s] = {queue[s][4], queue[s][3], queue[s][2]};
+      endcase
       for (int j = 0; j < 16; j++) begin
         column_pixel[s][j] = {holding[s][2][8*j +: 8], holding[s][1][8*j +: 8], holding[s][0][8*j +: 8]};
       end
     end
   end
 
+  // a column always lands in entries 2 to 17, and the head moves instead
   always_ff @(posedge core_clock) begin
     if (core_rst || flush) begin
       queue_count <= '0;
+      queue_head <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (queue_pop[s]) begin
           queue_count[s] <= queue_count[s] - 5'd3;
         end else if (queue_load[s]) begin
           queue_count[s] <= queue_count[s] + 5'd16;
+          queue_head[s] <= 2'd2 - queue_count[s][1:0];
         end
       end
     end
   end
 
+  // pixels left at a load always end at entry 2, because the head plus the
+  // count drops by three at every pop from 18, so one step down puts them
+  // just ahead of the new column
   always_ff @(posedge core_clock) begin
     for (int s = 0; s < 2; s++) begin
       if (queue_pop[s]) begin
@@ -304,12 +315,10 @@ module dsc_reorder_buffer
           queue[s][i] <= queue[s][i + 3];
         end
       end else if (queue_load[s]) begin
-        for (int i = 0; i < 18; i++) begin
-          for (int k = 0; k < 3; k++) begin
-            if (queue_count[s][1:0] == 2'(k) && i >= k && i - k < 16) begin
-              queue[s][i] <= column_pixel[s][i - k];
-            end
-          end
+        queue[s][0] <= queue[s][1];
+        queue[s][1] <= queue[s][2];
+        for (int i = 0; i < 16; i++) begin
+          queue[s][i + 2] <= column_pixel[s][i];
         end
       end
     end
