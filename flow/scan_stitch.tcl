@@ -1,0 +1,193 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/libraries.tcl
+
+read_db $flow_dir/3_1_global_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set database [ord::get_db]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# clock domain of a register: the root clock mux behind its clock pin, through gates and buffers
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[regexp {^u_(\w+)_clock_mux/} [$driver getName] -> domain]} {
+      return $domain
+    }
+    set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  error "[$inst getName]: no clock mux behind its clock pin"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin name} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The lane flops are dont_touch, so a chain enters and leaves each of them through a buffer beside
+# it, and the resizer never has to buffer a net with a dont_touch load.
+proc scan_hop {net inst name} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  [$buffer findITerm A] connect $net
+  set hop [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm Y] connect $hop
+  $buffer setLocation {*}[lmap corner {xMin yMin} {[$inst getBBox] $corner}]
+  $buffer setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
+  return $hop
+}
+
+proc connect_pin {inst pin net} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch $held
+}
+
+# registers in a serpentine through horizontal bands, cut into equal chains
+set band [dbu 10.0]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $key [$inst getName] [clock_domain $inst]]
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+if {$chains != $scan_chains} {
+  error "$chains scan_in ports for $scan_chains chains"
+}
+set total [llength $flops]
+puts "scan flops: $total in $chains chains"
+
+set latch_master [$database findMaster $lockup_latch]
+set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
+set hops 0
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set members [lrange $flops $first $last]
+
+  # each domain in one run, in order of first appearance, so the clock changes as seldom as possible
+  set domains {}
+  foreach member $members {
+    if {[lindex $member 3] ni $domains} {
+      lappend domains [lindex $member 3]
+    }
+  }
+  set ordered {}
+  foreach domain $domains {
+    lappend ordered {*}[lsearch -all -inline -index 3 $members $domain]
+  }
+
+  # A chain must not end on a synchronizer's first stage, whose output may be metastable in capture.
+  set end [expr {[llength $ordered] - 1}]
+  for {set candidate $end} {$candidate >= 0} {incr candidate -1} {
+    if {![regexp {(^|/)(reset_)?meta(\[|\$|$)} [lindex $ordered $candidate 2]]} {
+      break
+    }
+  }
+  if {$candidate < 0} {
+    error "chain $chain holds synchronizer first stages only"
+  }
+  if {$candidate != $end} {
+    set ordered [concat [lreplace $ordered $candidate $candidate] [list [lindex $ordered $candidate]]]
+  }
+
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous_net eq "NULL"} {
+    set previous_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous_net
+  }
+  set previous_domain [lindex $ordered 0 3]
+  set previous_inst NULL
+  foreach member $ordered {
+    lassign $member row key name domain
+    set inst [$block findInst $name]
+
+    # lockup latch on the launching clock where the chain enters another domain
+    if {$domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      incr latches
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous_net [output_net $latch Q "scan_lockup_${chain}_${latches}_q"]
+      $latch setLocation {*}[lmap corner {xMin yMin} {[$previous_inst getBBox] $corner}]
+      $latch setPlacementStatus PLACED
+      if {[$previous_inst getGroup] ne "NULL"} {
+        [$previous_inst getGroup] addInst $latch
+      }
+    }
+
+    if {[$inst isDoNotTouch] || ($previous_inst ne "NULL" && [$previous_inst isDoNotTouch])} {
+      set previous_net [scan_hop $previous_net $inst "scan_hop_$hops"]
+      incr hops
+    }
+    connect_pin $inst SI $previous_net
+    set previous_net [output_net $inst QN "scan_chain_${chain}_[string map {/ _ [ _ ] _ $ _} $name]_qn"]
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+
+  # the chain's last output replaces whatever drove scan_out in the netlist
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  if {$old_net ne "NULL"} {
+    $port disconnect
+    foreach iterm [$old_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  if {[$previous_inst isDoNotTouch]} {
+    set previous_net [scan_hop $previous_net $previous_inst "scan_hop_$hops"]
+    incr hops
+  }
+  $port connect $previous_net
+  puts [format "chain %d: %d flops, domains %s, ends on %s" $chain [llength $ordered] $domains [$previous_inst getName]]
+}
+puts "lockup latches: $latches, buffers beside lane flops: $hops"
+global_connect
+
+report_stage scan_stitch 1
+write_db $flow_dir/3_2_scan_stitch.odb
