@@ -10,14 +10,11 @@ RTL := rtl/dsc_pkg.sv $(filter-out rtl/dsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(wildcard tb/models/*.sv)
 STDCELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
-.PHONY: test mutants sim cases model lint ci signoff early check-floorplan clean
+.PHONY: test sim cases model clean
 
 # function checks of sign-off, the test command of the project
 test:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
-
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
 # quick local run of the bench, outside sign-off
 sim: build/sim/Vdsc_link_tb
@@ -35,6 +32,7 @@ cases:
 
 # link framing models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi model
 
 include flow/Makefile.flow

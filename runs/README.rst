@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow, with the commit of the sources it used.
+Timing is at SS with OCV and the specification's uncertainty, on the placed
+design with ideal clocks until a tree is built. Cells count standard cells,
+taps included, without macros. A record of each run that decided something
+sits beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - die area um2
+     - WNS ps
+     - TNS ns
+     - hold
+     - overflow
+     - DRC
+     - record
+   * - r01
+     - f03478f
+     - detailed placement
+     - 91,645
+     - 41,300
+     - -1,666
+     - -429
+     - not run
+     - not run
+     - not run
+     - r01_first_placement.rst

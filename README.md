@@ -1,0 +1,74 @@
+# dsc_link
+
+dsc_link is the display stream compression bridge of one display pipe with its
+forwarded-clock panel link. It takes lossless delta-coded 8x2 pixel blocks from
+the GPU over a 128-bit AXI4-Stream on fetch_clk, turns them into raster order
+in four reorder SRAMs, codes two slices side by side at 6 to 12 bits per pixel
+(median prediction, quantization, an indexed color history and rate control),
+and sends the coded stream to the panel PHY in CRC-protected packets over four
+byte lanes with a forwarded clock. A daisy-chained register ring configures
+it. It is implemented flat in ASAP7, with 12 SRAM macros, for 1.0 GHz on
+core_clk at SS (0.63 V, 100 C).
+
+![placed layout](runs/r01_placed.png)
+
+**Status: not signed off.** The design is placed but has no clock tree,
+routing or GDS yet. The figures below come from commit 119495a and later
+(bench) and from run r01 (placement), as noted.
+
+## Targets and results
+
+| target | limit | result | from |
+|---|---|---|---|
+| burst throughput | >= 1,980 pixels per 1,000 core cycles | 1,999 | bench workload run |
+| link throughput at 8 bpp | >= 1,200 Mpixel/s | 1,235 | bench workload run |
+| setup and hold, func and shift, SS with OCV; hold at FF | slack >= 0 | not met: placed WNS -1,666 ps at SS (ideal clocks) | r01 |
+| lane data window at the pins, SS and FF | within +-50 ps of tx_lclk | not measured (no lane tree yet) | |
+| tx_lclk lane-to-lane skew | <= 150 ps | not measured | |
+| lane_clk insertion to launch flops and tx_lclk pins | <= 350 ps | not measured | |
+| core_clk and fetch_clk skew, insertion | <= 80 ps, <= 350 ps | not measured | |
+| SLVT share | <= 25% of cells | 24.4% (placed) | r01 |
+| static IR drop | <= 2.5% per rail | not measured | |
+| size | about 50,000 placed cells | 91,645 placed | r01 |
+
+## Closed and open
+
+Closed: the specification with its formats and the review table, the
+Murphi models of the link framing, the bit-exact Python reference model and
+its cases, the full RTL, the self-checking testbench (eleven runs, every one
+passing), coverage and mutants, the constraints of both modes, and the flow
+through placement with the floorplan check.
+
+Open: a placed database that meets timing, clock trees, routing, GDS, the
+full sign-off and the hand-off views. The design is about twice its planned
+size. The bit packer's partial-word flush is a surviving mutant that no
+input can reach, because every frame ends on a whole 64-bit word. The
+design is flat, so the check of flat timing across a hierarchy does not
+apply.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the project's test command: sign-off's lock, design, bench, coverage and mutants checks |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make model` | runs the Murphi models of the link (installs rumur if missing; outside CI) |
+| `make flow-place` | synthesis and the flow through placement into build/flow |
+| `make early` | sign-off's early check of constraints and taps on the placed database |
+| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make xcheck` | the four-state reset simulation of the synthesized netlist |
+
+The project needs the installed tools of this machine: the `signoff`
+command, which is the project's sign-off, OpenROAD-flow-scripts in
+`$FLOW_HOME`, the ASAP7 kit, Yosys, OpenROAD, Verilator, Icarus Verilog and
+Python 3. `build/` is a scratch folder for every result.
+
+## Documents
+
+- doc/specification.rst: formats, behaviour, clocks, floorplan and scan
+- doc/interface.rst: ports and registers
+- doc/constraints.rst: clocks, budgets and exceptions
+- doc/design_review.rst: the review findings and what covers them
+- doc/link_model.rst: the Murphi models of the link
+- doc/verification.rst: reference model, cases and testbench
+- runs/: the run table and its records
