@@ -94,6 +94,18 @@ module dsc_slice_encoder
     end
   end
 
+  // one-hot copy of the phase for the pixel select of the early history search, so that the
+  // phase flops do not also drive its 24 multiplexers
+  logic [2:0] early_select;
+
+  always_ff @(posedge gated_clock[0]) begin
+    if (flush) begin
+      early_select <= 3'b001;
+    end else begin
+      early_select <= {early_select[1:0], early_select[2]};
+    end
+  end
+
   // slot A intake
   logic [2:0][2:0][7:0] a_pixels;
   logic a_line_first;
@@ -227,6 +239,9 @@ module dsc_slice_encoder
     .first_line(a_first_line),
     .above(above),
     .above_left(above_left),
+    .start(start),
+    .update(history_update),
+    .next_left(recon[2]),
     .left(newest),
     .qp(qp),
     .current(current),
@@ -244,6 +259,7 @@ module dsc_slice_encoder
     .update(history_update),
     .recon(recon),
     .early_pixels(a_pixels),
+    .early_select(early_select),
     .b_valid(b_valid),
     .current(current),
     .qp(qp),

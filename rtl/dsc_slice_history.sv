@@ -7,8 +7,9 @@ module dsc_slice_history
   input  logic update,
   input  logic [2:0][2:0][7:0] recon,
 
-  // group in slot A and whether slot B holds a group during that slot
+  // group in slot A, one-hot pixel of the slot, and whether slot B holds a group during that slot
   input  logic [2:0][2:0][7:0] early_pixels,
+  input  logic [2:0] early_select,
   input  logic b_valid,
 
   // group in its first cycle of slot B
@@ -63,20 +64,25 @@ module dsc_slice_history
   endfunction
 
   // early search, one pixel a cycle over slot A
-  logic [EARLY-1:0][2:0][7:0] base;
+  // every entry is compared and b_valid picks among the results, because as a select ahead of
+  // the compare its fanout tree sat at the start of this cone
   logic [2:0][7:0] early_pixel;
+  logic [N-1:0][7:0] near_any;
   logic [EARLY-1:0][7:0] early_near;
 
   always_comb begin
-    for (int j = 0; j < EARLY; j++) begin
-      base[j] = b_valid ? entries[j] : entries[j + 3];
+    early_pixel = '0;
+    for (int i = 0; i < 3; i++) begin
+      early_pixel = early_pixel | (early_pixels[i] & {24{early_select[i]}});
     end
-    early_pixel = early_pixels[(phase == 2'd0) ? 0 : (phase == 2'd1) ? 1 : 2];
+    for (int j = 0; j < N; j++) begin
+      near_any[j] = near(early_pixel, entries[j]);
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < EARLY; j++) begin
-      early_near[j] <= near(early_pixel, base[j]);
+      early_near[j] <= b_valid ? near_any[j] : near_any[j + 3];
     end
   end
 

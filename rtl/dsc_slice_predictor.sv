@@ -10,6 +10,9 @@ module dsc_slice_predictor (
   input  logic [2:0][7:0] above_left,
 
   // loop state: last reconstructed pixel and quantization parameter
+  input  logic start,
+  input  logic update,
+  input  logic [2:0][7:0] next_left,
   input  logic [2:0][7:0] left,
   input  logic [2:0] qp,
 
@@ -33,8 +36,6 @@ module dsc_slice_predictor (
   logic [2:0][2:0][8:0] pre_eb;
   logic [2:0][2:0] pre_cb_ge;
   logic [2:0][2:0] pre_cb_le;
-  logic [2:0][7:0] pre_start;
-  logic pre_line_first;
   logic pre_first_line;
   logic [2:0][7:0] pre_fallback;
   logic [7:0] keep_mask;
@@ -44,13 +45,11 @@ module dsc_slice_predictor (
   assign half_step = 8'(({8'b0, 1'b1} << (4'd8 - fallback_width)) >> 1);
 
   always_ff @(posedge clk) begin
-    pre_line_first <= line_first;
     pre_first_line <= first_line;
     for (int c = 0; c < 3; c++) begin
       logic [7:0] b;
       logic [7:0] cc;
       logic [8:0] eb;
-      pre_start[c] <= first_line ? 8'd128 : above[0][c];
       pre_fallback[c] <= (pixels[1][c] & keep_mask) | half_step;
       for (int i = 0; i < 3; i++) begin
         b = above[i][c];
@@ -76,6 +75,25 @@ module dsc_slice_predictor (
 
   assign current = pre_x;
 
+  // left pixel of the group, loaded at the same edge as the history front
+  // the line start is chosen ahead of this register so that G1 starts at a flop, and the new
+  // reconstruction enters through the last mux so that the recon loop is no longer than before
+  logic [2:0][7:0] group_left;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (update && !start && !line_first) begin
+        group_left[c] <= next_left[c];
+      end else if (line_first) begin
+        group_left[c] <= first_line ? 8'd128 : above[0][c];
+      end else if (start) begin
+        group_left[c] <= 8'd0;
+      end else begin
+        group_left[c] <= left[c];
+      end
+    end
+  end
+
   // G1 prediction and residual
   logic [2:0][2:0][7:0] g1_prediction;
   logic [2:0][2:0][7:0] g1_magnitude;
@@ -86,7 +104,7 @@ module dsc_slice_predictor (
     g1_fallback <= pre_fallback;
     for (int c = 0; c < 3; c++) begin
       logic [7:0] a;
-      a = pre_line_first ? pre_start[c] : left[c];
+      a = group_left[c];
       for (int i = 0; i < 3; i++) begin
         logic ca_ge;
         logic ca_le;
