@@ -147,6 +147,21 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # core_clk and ring_clk are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
+# SI is read only while scan_en is 1, in shift mode, where every register runs on scan_clk and the
+# scan_clk paths time each hop. scan_en is 0 in functional mode, so a hop between the trees of two
+# functional clocks (through a lockup latch) is no functional path and is excluded here. The scan
+# inputs exist from the scan swap on.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_inputs] > 0} {
+  foreach launch {core_clk fetch_clk lane_clk ring_clk} {
+    foreach capture {core_clk fetch_clk lane_clk ring_clk} {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -through $scan_inputs -to [get_clocks $capture]
+      }
+    }
+  }
+}
+
 # resets, asynchronous at the pins
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fetch_clk 0 [get_ports fetch_rst_n]

@@ -118,7 +118,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # A chain must not end on a synchronizer's first stage, whose output may be metastable in capture.
   set end [expr {[llength $ordered] - 1}]
   for {set candidate $end} {$candidate >= 0} {incr candidate -1} {
-    if {![regexp {(^|/)(reset_)?meta(\[|\$|$)} [lindex $ordered $candidate 2]]} {
+    if {![regexp {(^|/)(reset_)?meta(\[|\$|$)} [string map {\\ {}} [lindex $ordered $candidate 2]]]} {
       break
     }
   }

@@ -6,9 +6,9 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # floorplan
-# The outline follows the synthesized area until it is frozen here as {width height}; FLOW_OUTLINE
-# overrides it for a trial.
-set outline_frozen [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : {}}]
+# The outline was taken from the synthesized area (10,213 um2 of cells and 9,129 um2 of SRAM at 52%)
+# and is frozen here as {width height}; FLOW_OUTLINE overrides it for a trial.
+set outline_frozen [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : {159.840 239.760}}]
 set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 1.08
@@ -55,6 +55,10 @@ set signal_layers {M2 M7}
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+
+# repair: SLVT share at most 25% of cells, swapped to LVT above these setup slacks (ps)
+set slvt_cells {*_ASAP7_75t_SL}
+set vt_swap_slacks {200 100}
 
 # scan
 set scan_chains 8

@@ -86,6 +86,21 @@ foreach inst [$block getInsts] {
   }
 }
 check {[llength $intruders] == 0} "keep-out free of cells [lrange $intruders 0 4]"
+set crossing {}
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    if {[overlaps $boundary {*}$keepout]} {
+      lappend crossing "[$region getName]/keep-out"
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && [overlaps $boundary [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend crossing "[$region getName]/[$inst getName]"
+      }
+    }
+  }
+}
+check {[llength $crossing] == 0} "fence boxes clear of the SRAMs and the keep-out [lrange [lsort -unique $crossing] 0 4]"
 set blocked 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -233,13 +248,21 @@ foreach inst $macros {
   }
   if {[regexp {^u_slice(\d)/} $name -> slice]} {
     set region [$block findRegion slice$slice]
-    set within 0
+    set outline {}
+    set covered 0
     foreach boundary [$region getBoundaries] {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set within 1
+      if {$outline eq {}} {
+        set outline [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+      }
+      set outline [list [expr {min([lindex $outline 0], [$boundary xMin])}] [expr {min([lindex $outline 1], [$boundary yMin])}] \
+        [expr {max([lindex $outline 2], [$boundary xMax])}] [expr {max([lindex $outline 3], [$boundary yMax])}]]
+      if {[overlaps $boundary [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set covered 1
       }
     }
-    check {$within} "$name inside the slice $slice fence"
+    lassign $outline left bottom right top
+    set within [expr {$outline ne {} && [$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top}]
+    check {$within && !$covered} "$name inside the slice $slice fence outline, and outside its boxes"
   }
 }
 
@@ -294,7 +317,7 @@ if {$stitched == 0} {
     }
     incr visited $length
     lappend lengths $length
-    check {$reached_input && ![regexp {(^|/)(reset_)?meta(\[|\$|$)} $last]} "chain $chain from scan_in to scan_out, $length flops, ends on $last"
+    check {$reached_input && ![regexp {(^|/)(reset_)?meta(\[|\$|$)} [string map {\\ {}} $last]]} "chain $chain from scan_in to scan_out, $length flops, ends on $last"
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   check {$visited == [llength $flops] && $spread <= 1} "chains hold all [llength $flops] flops ($visited), lengths within one ($lengths)"
