@@ -58,9 +58,9 @@ set_output_delay {*}[at_mean_arrival fetch_clk] -max 500 [get_ports s_axis_tread
 set_output_delay {*}[at_mean_arrival fetch_clk] -min 0 [get_ports s_axis_tready]
 
 # west, scan chain outputs
-# They are not read in functional mode. A full core_clk period keeps their wires bounded, and a
+# They are not read in functional mode. Half a core_clk period keeps their wires bounded, and a
 # chain that ends in another domain is bounded by that domain's crossing limit below.
-set_output_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
 
 # north, register ring on ring_clk

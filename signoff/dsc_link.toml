@@ -125,3 +125,10 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset pin, synchronized by two flops on ring_clk"
+
+# scan chain outputs in functional mode: nothing outside reads them, and half a core_clk period
+# of output budget only bounds their wires
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
