@@ -36,6 +36,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 include flow/Makefile.flow
+include flow/Makefile.back
 
 clean:
 	rm -rf build/sim build/signoff
