@@ -32,3 +32,14 @@ sits beside this table.
      - not run
      - not run
      - r01_first_placement.rst
+   * - r02
+     - 6afca4a
+     - repair after placement
+     - 79,929
+     - 38,300
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - r02_placement_met.rst
