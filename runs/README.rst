@@ -33,7 +33,7 @@ sits beside this table.
      - not run
      - r01_first_placement.rst
    * - r02
-     - 6afca4a
+     - c655cd5
      - repair after placement
      - 79,929
      - 38,300

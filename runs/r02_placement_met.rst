@@ -1,7 +1,7 @@
 r02: placement that meets setup
 ===============================
 
-The sources of commit 6afca4a (HISTORY_ENTRIES 8, the smaller input side and
+The sources of commit c655cd5 (HISTORY_ENTRIES 8, the smaller input side and
 the slice select changes) were taken from synthesis through repair with the
 flow of that commit, on 8 threads. Timing is at SS with 5% OCV and the
 specification's uncertainty, with ideal clocks and placement parasitics.

@@ -15,7 +15,7 @@ core_clk at SS (0.63 V, 100 C).
 **Status: not signed off.** The design is placed and meets setup at SS
 with ideal clocks. The clock-tree, routing, GDS and view stages are written
 but have not yet run on this placement, and the full sign-off has not run.
-The bench figures come from `make test` at commit 6afca4a, the placement
+The bench figures come from `make test` at commit c655cd5, the placement
 figures from run r02 (runs/r02_placement_met.rst) on the same commit.
 
 ## Targets and results
