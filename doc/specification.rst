@@ -408,9 +408,11 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 3:2, taller than wide, at 52% starting
-utilization of standard cells and macros over the core. Coordinates are in
-micrometres from the south-west corner of the first outline (141 x 212 um),
-and scale with the outline.
+utilization of standard cells and macros over the core. The plan estimated
+141 x 212 um from 6,400 um2 of standard cells. The synthesized cells came to
+about 10,200 um2, and the outline is frozen at 159.84 x 239.76 um.
+Coordinates below are in micrometres from the south-west corner of the
+planned outline, and scale with the frozen one.
 
 ==============  ===============================  ============  ====================================
 region          x                                y             contents
@@ -430,7 +432,10 @@ link strip      129 to 141                       38 to 142     link packer, link
 ==============  ===============================  ============  ====================================
 
 The regions are disjoint. Each slice has about 4,300 um2 beside its 1,756 um2
-of SRAM. The slice boundary sits at y = 120 rather than at the midline,
+of SRAM in the planned outline. Three 8.36 um line SRAMs with their pin
+channels do not fit side by side in the 34 um west of the keep-out, so the R
+and G SRAMs of a slice stand against the edge facing a shared 10 um channel
+and the B SRAM is stacked on the G one. Slice 0 mirrors slice 1. The slice boundary sits at y = 120 rather than at the midline,
 because slice 1 loses area to the keep-out. The 177 um of east edge above the
 keep-out hold the lanes between y = 40 and 118, lane 0 to the north, each with
 its tx_lclk in the middle of its pins.
@@ -441,8 +446,9 @@ the west edge and the scan pins sit at its south end. The ring pins are on
 the north edge, and lane_clk and lane_rst_n on the south edge just west of
 the keep-out.
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
-and an M8 and M9 mesh, whose M9 straps are the block's supply pins. Only M8
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps,
+M7 straps that join M6 to the mesh, and an M8 and M9 mesh, whose M9 straps
+are the block's supply pins. Only M8
 and M9 cross the keep-out. Each SRAM's M4 supply pins are reached by M5 straps
 over it. For IR analysis the SRAMs count at 3.0 mW (256x128), 1.5 mW
 (256x64) and 1.0 mW (256x32), 21 mW together, and the static drop must stay
