@@ -331,6 +331,28 @@ check {[llength $high_pins] == 0} "signal pins on M7 or below $high_pins"
 set supply_pins [lsort -unique [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName] : [continue]}}]]
 check {$supply_pins eq "M9"} "supply pins on M9 ($supply_pins)"
 
+# macros inside the core, on the manufacturing grid, apart from each other
+set grid [$tech getManufacturingGrid]
+set macros [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set apart 1
+  foreach other $macros {
+    if {$other ne $macro && [overlaps [$other getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      set apart 0
+    }
+  }
+  check {$inside && $on_grid && $apart && [$macro isFixed]} "[$macro getName] fixed inside the core, on the grid, overlapping no macro"
+}
+
+# every supply pin reaches the grid; check_power_grid stops the script on a disconnected net
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+  check {1} "$net grid connected"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"
   exit 1
