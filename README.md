@@ -74,6 +74,10 @@ Open:
 | `make flow-cts`, `make clock-report`, `make lane-window` | clock trees and their measurements |
 | `make flow-final`, `make views` | routing to GDS and the hand-off views |
 
+CI (.ci/run) runs `make test`, the flow through detailed placement,
+sign-off's early check on that database and the floorplan check, in about 30
+minutes on 8 threads.
+
 The project needs the installed tools of this machine: the `signoff`
 command, which is the project's sign-off, OpenROAD-flow-scripts in
 `$FLOW_HOME`, the ASAP7 kit, Yosys, OpenROAD, Verilator, Icarus Verilog and
