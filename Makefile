@@ -45,3 +45,27 @@ clean:
 .PHONY: xcheck
 xcheck: $(FLOW_DIR)/1_synth.v
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh --netlist $(FLOW_DIR)/1_synth.v --build build/xcheck
+
+# Full sign-off from a clean checkout: the flow to GDS, the hand-off views, the sign-off command and
+# the project's own checks. Every check runs, and the target fails if any of them failed. The own
+# timing scripts read the parasitics that the sign-off command extracted, one corner a session.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_SPEF := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
+.PHONY: signoff
+signoff: $(FLOW_DIR)/6_final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-window CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "make signoff: own checks and sign-off $$([ $$status = 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+# scan shift through every chain of the final netlist
+NETLIST ?= $(FLOW_DIR)/6_final.v
+.PHONY: scan-shift
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --netlist $(NETLIST) --build build/scan_shift

@@ -94,3 +94,45 @@ pixels of the first three tile rows over the core cycles from the first beat
 of block 0 to the first beat of tile row 3, with beats offered back to back.
 ``link_mpixels_per_s`` is the payload rate over the second half of the
 frame's packets, timed between their header words, with tx_rdy high.
+
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command checks function, logic, timing, layout and the decks.
+The project's own scripts measure what it does not, and ``make signoff`` runs
+them after it on the final database, with the parasitics that it extracted.
+Each script exits non-zero on a miss, and each is planted with a fault in the
+sign-off configuration, so that the faults check shows it failing on a
+damaged input.
+
+====================  ===============================================  ==========================
+script                measures                                         fault that it must catch
+====================  ===============================================  ==========================
+scan_shift.sh         every scan chain shifts a pseudo-random          one SI pin tied low
+                      pattern from scan_in to scan_out in Icarus,
+                      with the length and polarity that a walk of
+                      the netlist gives
+reset_xcheck.sh       no control output is unknown after the resets    the reset of the lane
+                      are released, four-state Icarus simulation of    framing state removed
+                      the synthesized netlist
+clock_report.tcl      core_clk and fetch_clk skew and insertion,       a fetch_clk leaf buffer
+                      lane_clk insertion to the launch flops and the   shrunk and moved across
+                      tx_lclk pins, tx_lclk lane-to-lane skew, each    the core
+                      corner in a session of its own
+lane_window.tcl       per lane, the change of tx_d and tx_v against    the forwarded-clock
+                      the rising edge of its tx_lclk at the pins, at   driver of lane 2 swapped
+                      SS and FF                                        to a slow cell
+check_floorplan.tcl   utilization, keep-out, pin sides and layers,     a cell moved into the
+                      macro legality, scan chains, signal layers,      keep-out, and slice cells
+                      supply connections, SLVT share of cells          swapped to SLVT
+====================  ===============================================  ==========================
+
+The scan shift simulation holds scan_mode and scan_en at 1 and the resets
+asserted, and shifts twice the longest chain plus 64 cycles. The kit's model
+of the scan flop updates in zero time and races against a clock that passes
+through a buffer tree, so the simulation uses its own model of SDFHx1 to x4
+(tests/scan_shift_cells.v), which updates non-blocking.
+
+The SDC does not limit clock-path slew, so the clock-pin slew is left to the
+sign-off command's clocks check. The design is implemented flat, so no flat
+timing across a hierarchy is needed.

@@ -33,11 +33,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slice clock gates at leaf level: each gate is copied once for every cluster of about 16 of its
+# Slice clock gates at leaf level: each gate is copied once for every cluster of about 12 of its
 # registers, so that a gate drives its registers as a leaf buffer would. The copies share the
-# enable and test enable.
-set gate_cluster 16
-set gate_master [$database findMaster ICGx4_ASAP7_75t_SL]
+# enable and test enable. An ICGx4 with 16 registers gave 92 ps of clock slew at SS on the trial tree.
+set gate_cluster 12
+set gate_master [$database findMaster ICGx5_ASAP7_75t_SL]
 
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {
@@ -100,7 +100,7 @@ foreach domain {core fetch ring} {
   $mux setPlacementStatus FIRM
   set clock_net [[$mux findITerm Y] getNet]
   set root [odb::dbInst_create $block [$database findMaster BUFx12_ASAP7_75t_SL] ${domain}_clock_root]
-  set root_net [odb::dbNet_create $block ${domain}_clock_root]
+  set root_net [odb::dbNet_create $block ${domain}_clock_tree]
   $root_net setSigType CLOCK
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -110,14 +110,18 @@ foreach domain {core fetch ring} {
   }
   [$root findITerm A] connect $clock_net
   [$root findITerm Y] connect $root_net
-  $root setLocation {*}[$mux getLocation]
+  lassign [$mux getLocation] mux_x mux_y
+  $root setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
   $root setPlacementStatus PLACED
   lappend tree_nets $root_net
 }
 lappend tree_nets [[[$block findInst lane_branch] findITerm Y] getNet]
 global_connect
+# Clusters of up to 30 registers, so fewer leaves and tree levels: the trial tree had leaves of 9 and
+# eight buffer levels, about 250 ps from the root buffer to the registers.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -clk_nets [lmap net $tree_nets {$net getName}]
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+  -clk_nets [lmap net $tree_nets {$net getName}]
 
 # SRAM leaves: a copy of the nearest register leaf (buffer or gate), fed from the same net and placed
 # at the SRAM's clock pin, sized so that the SRAM is clocked with that leaf's registers
@@ -207,7 +211,9 @@ foreach entry $sram_leaves {
       }
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  # matched to the earliest register of its leaf, because an SRAM clocked later than its registers
+  # became the latest sink of core_clk and set its insertion delay
+  set target [tcl::mathfunc::min {*}$registers]
   set best {}
   foreach size $sizes {
     $leaf swapMaster [$database findMaster $size]
@@ -217,7 +223,7 @@ foreach entry $sram_leaves {
     }
   }
   $leaf swapMaster [$database findMaster [lindex $best 0]]
-  puts [format "%s: leaf %s beside %s, %.1f ps from its registers" [$sram getName] [lindex $best 0] [$nearest getName] [expr {[lindex $best 1] * 1e12}]]
+  puts [format "%s: leaf %s beside %s, %.1f ps from its earliest register" [$sram getName] [lindex $best 0] [$nearest getName] [expr {[lindex $best 1] * 1e12}]]
 }
 join_fences
 global_connect
@@ -226,8 +232,10 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Clock buffers and the gate copies join no fence, and some land far from a free site.
-detailed_placement -max_displacement {2000 400}
+# Clock buffers and the gate copies join the fence that they land in; the fences are lifted while
+# legalizing, because the legalizer searches the whole core for a buffer that a fence shuts out.
+join_fences
+legalize_in_fences
 optimize_mirroring
 check_placement -verbose
 

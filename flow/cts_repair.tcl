@@ -7,8 +7,26 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $slvt_cells]
 estimate_parasitics -placement
+
+# The resizer cannot buffer a net in front of a dont_touch load (RSZ-3006), and the clock mux
+# selects reach the dont_touch lane branch, so nets into dont_touch cells are left as they are.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+# the split slice gates load their enables about 200 times
+repair_design
 
 # Setup and hold at SS and FF together, with the port budgets against the built trees. The hold
 # margin covers the spread between this estimate and extracted wires. The lane stages and their
@@ -16,8 +34,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 20
 join_fences
-
-detailed_placement -max_displacement {2000 400}
+legalize_in_fences
 optimize_mirroring
 check_placement -verbose
 

@@ -40,6 +40,8 @@ check {abs($height / $width - 1.5) < 0.02} [format "outline %.2f x %.2f um is 3:
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set logic_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -48,9 +50,19 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    incr logic_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_count
+    }
+  }
 }
 set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 check {$used <= 70.0} [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2) at most 70%%" $used $cell_area $macro_area]
+
+# SLVT share, physical-only cells (taps, fillers, decaps) aside
+set slvt_share [expr {100.0 * $slvt_count / max($logic_count, 1)}]
+check {$logic_count > 0 && $slvt_share <= 25.0} [format "SLVT %.1f%% of %d standard cells (%d), at most 25%%" $slvt_share $logic_count $slvt_count]
 
 foreach region [$block getRegions] {
   set area 0.0
@@ -347,10 +359,10 @@ foreach macro $macros {
   check {$inside && $on_grid && $apart && [$macro isFixed]} "[$macro getName] fixed inside the core, on the grid, overlapping no macro"
 }
 
-# every supply pin reaches the grid; check_power_grid stops the script on a disconnected net
+# every supply pin reaches the grid
 foreach net {VDD VSS} {
-  check_power_grid -net $net
-  check {1} "$net grid connected"
+  set broken [catch {check_power_grid -net $net} message]
+  check {!$broken} "$net grid connected[expr {$broken ? " ([lindex [split $message \n] 0])" : ""}]"
 }
 
 if {$failures > 0} {

@@ -132,3 +132,48 @@ reason = "asynchronous ring reset pin, synchronized by two flops on ring_clk"
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# own checks, each failing on a damaged copy
+
+[[fault]]
+name = "keepout_cell"
+build = "openroad -no_init -exit tests/faults/keepout_cell.tcl"
+needs = ["build/flow/3_place.odb"]
+command = "make check-floorplan"
+says = "keep-out free of cells u_lane3/u_forward_driver"
+
+[[fault]]
+name = "slvt_slice"
+build = "openroad -no_init -exit tests/faults/slvt_slice.tcl"
+needs = ["build/flow/3_place.odb"]
+command = "make check-floorplan"
+says = "FAIL  SLVT"
+
+[[fault]]
+name = "fetch_leaf_detour"
+build = "openroad -no_init -exit tests/faults/fetch_leaf_detour.tcl"
+needs = ["build/flow/4_cts.odb"]
+command = "make clock-report"
+says = "FAIL fetch_clk_skew at SS"
+
+[[fault]]
+name = "slow_lane_clock"
+build = "openroad -no_init -exit tests/faults/slow_lane_clock.tcl"
+needs = ["build/flow/4_cts.odb"]
+command = "make lane-window"
+says = "FAIL lane 2 at SS"
+
+[[fault]]
+name = "lane_mode_reset"
+patch = "tests/faults/lane_mode_reset.patch"
+build = "make flow-synth"
+needs = ["build/flow/1_synth.v"]
+command = "make xcheck"
+says = "XCHECK FAIL tx_v"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "tests/faults/cut_scan_chain.sh"
+needs = ["build/flow/6_final.v"]
+command = "scripts/scan_shift.sh --netlist build/flow/6_final.v --build build/scan_shift"
+says = "FAIL chain"
