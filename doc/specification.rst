@@ -466,4 +466,10 @@ enable at 1 in shift mode.
 Implementation
 --------------
 
-Package constants are in dsc_pkg. HISTORY_ENTRIES is 16.
+Package constants are in dsc_pkg. HISTORY_ENTRIES is 8, the bottom of its
+accepted range, because the first placed run came to about 1.6 times the
+planned cell count.
+
+The RTL and the outline are frozen from the first full pass to GDS on. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, given in its commit.

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/libraries.tcl
 
-read_db $flow_dir/5_2_detail_route.odb
+read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
