@@ -37,6 +37,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
 
+# lockup latches
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another"
+
+# scan chain outputs
+
+[[crossing]]
+scheme = "other"
+from = ["u_input_fifo.u_core_to_fetch.q[1]", "u_lane0.tx_v", "u_lane_reset_sync.reset_held", "u_input_fifo.entries", "u_link.u_link_fifo.read_binary[4]"]
+to = ["scan_out"]
+reason = "last flops of scan chains that end outside core_clk; scan_out is read only in shift mode, where every register runs on scan_clk, and the functional output budget on core_clk only bounds the wire"
+
 # input FIFO, fetch_clk to core_clk
 
 [[crossing]]
@@ -46,8 +61,8 @@ reason = "Gray-coded input FIFO write pointer, whose top bit equals the binary c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.read_gray", "u_input_fifo.read_binary[3]"]
-reason = "Gray-coded input FIFO read pointer back to the fetch side, whose top bit equals the binary count's"
+from = ["u_input_fifo.read_gray"]
+reason = "Gray-coded input FIFO read pointer back to the fetch side"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,14 +106,6 @@ reason = "configuration snapshot, frozen while the ring side grants the lock, an
 scheme = "synchroniser"
 from = ["u_config_shadow.core_state"]
 reason = "core side of the copy handshake, stepping one bit at a time, from which the ring side counts frames and sets STATUS"
-
-# resets in shift mode
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fetch_rst_n", "lane_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pins, each sampled only by its two-flop synchronizer, whose output scan_mode masks"
 
 # resets in functional mode
 
