@@ -50,12 +50,14 @@ xcheck: $(FLOW_DIR)/1_synth.v
 # the project's own checks. Every check runs, and the target fails if any of them failed. The own
 # timing scripts read the parasitics that the sign-off command extracted, one corner a session.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
 .PHONY: signoff
 signoff: $(FLOW_DIR)/6_final.odb
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views > $(FLOW_DIR)/logs/views.log 2>&1 & views=$$!; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$views || { echo "views failed, see $(FLOW_DIR)/logs/views.log"; status=1; }; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-window CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \

@@ -160,6 +160,19 @@ The repair needs hold buffers only on the short paths among them, chiefly the
 synchronizer inputs. Their setup checks have a full scan_clk period and are
 met without repair.
 
+The scan chains also cross between functional trees through lockup latches.
+In functional mode scan_en is 0, so those hops never capture, but SDFHx1
+keeps its SI arcs and the hops are timed. Where both clocks already have a
+crossing bound, the hop falls under it. The pairs that only scan hops join
+(lane_clk to fetch_clk and back, ring_clk to fetch_clk in the current
+stitch) get a bound of one period of the launching clock, because a lockup
+latch launches on the falling edge of its clock. The flow SDC bounds every
+pair among fetch_clk, lane_clk and ring_clk to the shorter period, which
+leaves one hop from a lane_clk latch 325 ps over its bound in the flow's
+own reports. An exception through the SI pins was tried first, but OpenSTA
+then sorts all 10,825 pins for every path tag that the mean clock arrival
+reads, which held the tree stage for over 40 minutes.
+
 The slice clock gates have their test enable tied to scan_mode, so they are
 held open in shift mode. OpenSTA passes no rising edge through an ICG whose
 enable is held at 1, so a local OpenSTA session reports the registers behind
@@ -207,6 +220,8 @@ functional clocks                               flow       synchronizer or on wo
 max delay and no hold from each reset pin       all        asynchronous reset, sampled only by its synchronizer
 scan_clk logically exclusive with the           flow       a clock mux passes one of them at a time
 functional clocks
+max delay and no hold between fetch_clk,        func,      only scan hops through lockup latches join these
+lane_clk and ring_clk                           flow       clocks, and they are read only in shift mode
 ==============================================  =========  ===================================================
 
 The lane multicycle paths relax nothing. Without them the setup check would

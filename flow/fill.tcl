@@ -35,5 +35,9 @@ if {$cell_area != $row_area} {
 }
 
 global_connect
+
+# fillers leave the wires as they are, so the routed parasitics still hold
+read_spef -corner slow $flow_dir/5_3_eco.spef
+read_spef -corner fast $flow_dir/5_3_eco.spef
 report_stage fill
 write_db $flow_dir/6_1_fill.odb

@@ -58,8 +58,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
-# the abstract is the same at every corner; the keep-out stays open on M1 to M7 because the
-# obstructions follow the drawn shapes instead of covering each used layer whole
+# The abstract is the same at every corner. Its obstructions follow the drawn shapes, and the
+# keep-out obstructions of the floorplan cover the PLL corner whole on M1 to M7.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $view_dir/$design.lef
 }

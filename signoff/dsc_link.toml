@@ -158,16 +158,16 @@ says = "FAIL  SLVT"
 
 [[fault]]
 name = "fetch_leaf_detour"
-build = "openroad -no_init -exit tests/faults/fetch_leaf_detour.tcl"
-needs = ["build/flow/4_cts.odb"]
-command = "make clock-report"
+build = "CLOCK_DB=build/flow/6_final.odb openroad -no_init -exit tests/faults/fetch_leaf_detour.tcl"
+needs = ["build/flow/6_final.odb", "build/flow/5_3_eco.spef"]
+command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make clock-report CLOCK_DB=build/flow/6_final.odb"
 says = "FAIL fetch_clk_skew at SS"
 
 [[fault]]
 name = "slow_lane_clock"
-build = "openroad -no_init -exit tests/faults/slow_lane_clock.tcl"
-needs = ["build/flow/4_cts.odb"]
-command = "make lane-window"
+build = "CLOCK_DB=build/flow/6_final.odb openroad -no_init -exit tests/faults/slow_lane_clock.tcl"
+needs = ["build/flow/6_final.odb", "build/flow/5_3_eco.spef"]
+command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make lane-window CLOCK_DB=build/flow/6_final.odb"
 says = "FAIL lane 2 at SS"
 
 [[fault]]
