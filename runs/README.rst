@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow, with the commit of the sources it used.
 Timing is at SS with OCV and the specification's uncertainty, on the placed
-design with ideal clocks until a tree is built. Cells count standard cells,
+design with ideal clocks until a tree is built, and from sign-off's own
+extraction once the design is routed. Cells count standard cells,
 taps included, without macros. A record of each run that decided something
 sits beside this table.
 
@@ -43,3 +44,14 @@ sits beside this table.
      - not run
      - not run
      - r02_placement_met.rst
+   * - r03
+     - 59941fd
+     - GDS and full sign-off
+     - 88,392
+     - 38,300
+     - +7.2 (func, SS)
+     - 0 (func)
+     - func +5.6 ps; shift -85.6 ps
+     - 0
+     - 146 deck, 4 router
+     - r03_clock_trees_and_route.rst

@@ -139,11 +139,18 @@ foreach net [$block getNets] {
       }
     }
   }
+  # dbWire getBBox returns an object that Tcl cannot read, so the wire's points are decoded
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set bbox [$wire getBBox]
-    if {$bbox ne "NULL" && [overlaps $bbox {*}$keepout]} {
-      lappend wires [$net getName]
+    lassign $keepout left bottom right top
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      lassign [$decoder getPoint] x y
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        lappend wires [$net getName]
+        break
+      }
     }
   }
 }
