@@ -73,6 +73,12 @@ Open, each in signoff/pending with its figure:
   of its accepted range.
 - The bit packer's partial-word flush is a surviving mutant that no input
   can reach, because every frame ends on a whole 64-bit word.
+- The func SDC bounds scan hops between fetch_clk, lane_clk and ring_clk
+  only for the pairs that the current stitch joins; a different stitch
+  needs the list changed. core_clk insertion (320.4 ps) sits 0.4 ps over
+  the plan's 320 ps sub-budget for mux and tree, inside the 350 ps limit.
+- `make signoff` ran on the existing build with every stage up to date; a
+  run from an empty build folder has not been made.
 - The hand-off views are written by `make views` (GDS, netlist, abstract
   LEF, Liberty and SPEF per corner, SDC); the abstract LEF keeps every drawn
   obstruction and is about 70 MB.
