@@ -117,6 +117,7 @@ runs/signoff.csv.
 .. code-block:: text
 
    FAIL  electrical   6 of 13 items passed
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: ring_in_data[0], ...
            fail slew/func/SS: 34 pins over; worst u_slice1/u_gate1/u_icg_2/ENA 0.3989 ns (at most 0.32)
    FAIL  slack        30 of 36 items passed
            fail output_hold/shift/SS: -0.085604 ns (at least 0), u_lane1/tx_d[5]$_DFF_P_/QN to tx_d1[5]; 36 of 54 endpoints miss
@@ -151,6 +152,9 @@ Every functional path meets at every corner. The misses:
   slice gate copy; one hold buffer is missing.
 - Gate enables: the enables of the split slice gates reach about 200 copies
   through a buffer tree that repair built before the copies were placed.
+- Port buffers: 16 ports, the ring inputs and some AXI control inputs among
+  them, meet logic with no buffer between, because no stage of the flow
+  buffers the ports.
 - Clock slew: one fetch_clk leaf drives too large a cluster of input FIFO
   flops (89.3 ps at TT on 8 pins).
 - DRC: every M4.S.2 marker lies on an SRAM pin edge (x = 43.89, 57.91,

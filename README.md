@@ -15,8 +15,8 @@ core_clk at SS (0.63 V, 100 C).
 **Status: not signed off.** The block is routed to GDS and the full sign-off has run on it
 (`make signoff`, run r03, flow and sign-off configuration of commit 59941fd): 24 checks pass and 5 fail, each listed in signoff/pending with its
 figure. Functional timing is met at SS, TT and FF; the misses are hold in
-shift mode, gate-enable and clock-pin slew, and M4 spacing at the SRAM pin
-edges. All the project's own checks pass. The design is flat, so the check of
+shift mode, gate-enable and clock-pin slew, ports without a buffer, and M4
+spacing at the SRAM pin edges. All the project's own checks pass. The design is flat, so the check of
 flat timing across a hierarchy does not apply. Figures below are from that
 run (runs/signoff.csv, runs/r03_clock_trees_and_route.rst); the SRAM views
 are typical only, so paths through the SRAMs rest on an estimate.
@@ -39,7 +39,7 @@ are typical only, so paths through the SRAMs rest on an estimate.
 | SLVT share | <= 25% of cells | 2.7% | floorplan check |
 | static IR drop | <= 2.5% per rail | 1.14% (8.0 mV) at 70.4 mW | sign-off ir |
 | clock-pin slew at TT | <= 60 ps | **89.3 ps** (8 of 10,838 pins) | sign-off clocks |
-| slew, capacitance, fanout | Liberty's limits | **399 ps on 34 gate-enable pins** (limit 320 ps) | sign-off electrical |
+| slew, capacitance, fanout; a buffer at each port | Liberty's limits | **399 ps on 34 gate-enable pins** (limit 320 ps); **16 ports without a buffer** | sign-off electrical |
 | DRC, LVS | clean | **146 M4.S.2 markers, 4 router markers**; LVS clean | sign-off drc, routing, lvs |
 | size | about 50,000 placed cells | 88,395 placed (84,353 synthesized) | sign-off placement |
 
@@ -66,6 +66,8 @@ Open, each in signoff/pending with its figure:
 - Slew of 399 ps against 320 ps on 34 enable pins of slice 1's split clock
   gates, and clock-pin slew of 89.3 ps against 60 ps at TT on 8 input FIFO
   flops behind one fetch_clk leaf.
+- 16 ports (the ring inputs and some AXI control inputs among them) meet
+  logic without a buffer, because the flow puts no buffer at its ports.
 - 146 M4.S.2 markers of the DRC deck and 4 router markers, all at the pin
   edges of the SRAMs; the router's four sit where two SRAMs are stacked flush.
 - The design is about 1.8 times its planned size at placement (88,395
