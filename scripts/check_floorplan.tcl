@@ -61,8 +61,15 @@ set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 check {$used <= 70.0} [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2) at most 70%%" $used $cell_area $macro_area]
 
 # SLVT share, physical-only cells (taps, fillers, decaps) aside
+# Synthesis maps about a quarter of the cells to SLVT and the repair stage swaps them back, so a
+# database from before repair is not held to the limit, and the line says so.
 set slvt_share [expr {100.0 * $slvt_count / max($logic_count, 1)}]
-check {$logic_count > 0 && $slvt_share <= 25.0} [format "SLVT %.1f%% of %d standard cells (%d), at most 25%%" $slvt_share $logic_count $slvt_count]
+set slvt_line [format "SLVT %.1f%% of %d standard cells (%d), at most 25%%" $slvt_share $logic_count $slvt_count]
+if {[info exists ::env(BEFORE_REPAIR)] && $::env(BEFORE_REPAIR) eq "1"} {
+  puts "skip  $slvt_line: judged from the repaired database on"
+} else {
+  check {$logic_count > 0 && $slvt_share <= 25.0} $slvt_line
+}
 
 foreach region [$block getRegions] {
   set area 0.0

@@ -95,7 +95,7 @@ Open, each in signoff/pending with its figure:
 | `make model` | runs the Murphi models of the link (installs rumur if missing; outside CI) |
 | `make flow-place` | synthesis and the flow through placement into build/flow |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
-| `make check-floorplan` | the floorplan, scan and SLVT check on a database (CHECK_DB) |
+| `make check-floorplan` | the floorplan, scan and SLVT check on a database (CHECK_DB; BEFORE_REPAIR=1 leaves the SLVT share to the repaired database) |
 | `make flow-cts`, `make clock-report`, `make lane-window` | clock trees and their measurements (CLOCK_DB, SPEF_SS, SPEF_FF) |
 | `make flow-final`, `make views` | routing, the ECO stage, fill and GDS, and the hand-off views |
 | `make xcheck`, `make scan-shift` | the four-state reset simulation and the scan shift simulation |
