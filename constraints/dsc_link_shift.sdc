@@ -12,7 +12,10 @@ create_generated_clock -name tx_lclk1 -source [get_pins u_lane_clock_mux/u_mux/Y
 create_generated_clock -name tx_lclk2 -source [get_pins u_lane_clock_mux/u_mux/Y] -master_clock scan_clk -divide_by 1 [get_ports {tx_lclk[2]}]
 # forwarded clock of lane 3, from the lane clock mux output
 create_generated_clock -name tx_lclk3 -source [get_pins u_lane_clock_mux/u_mux/Y] -master_clock scan_clk -divide_by 1 [get_ports {tx_lclk[3]}]
-set_clock_uncertainty -setup 300 [get_clocks {tx_lclk0 tx_lclk1 tx_lclk2 tx_lclk3}]
+
+# Lane data and its forwarded clock leave on the same scan_clk edge through the lane mux, so the
+# period's jitter is common to both. Only 10 ps is kept for setup and hold, as in functional mode.
+set_clock_uncertainty -setup 10 [get_clocks {tx_lclk0 tx_lclk1 tx_lclk2 tx_lclk3}]
 set_clock_uncertainty -hold 10 [get_clocks {tx_lclk0 tx_lclk1 tx_lclk2 tx_lclk3}]
 
 # shift mode: every clock mux selects scan_clk and the slice clock gates are held open
@@ -42,11 +45,38 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
 
 # functional ports, sampled and driven by the tester on scan_clk
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser ring_in_data[*] ring_in_valid tx_rdy[*]}]
-set functional_outputs [get_ports {s_axis_tready ring_out_data[*] ring_out_valid tx_d0[*] tx_d1[*] tx_d2[*] tx_d3[*] tx_v[*]}]
+set functional_outputs [get_ports {s_axis_tready ring_out_data[*] ring_out_valid}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $functional_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 $functional_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_outputs
+
+# east, lane outputs within 50 ps of their forwarded clock at the pins, as in functional mode
+set_output_delay -clock tx_lclk0 -max -50 [get_ports {tx_d0[*] tx_v[0]}]
+set_output_delay -clock tx_lclk0 -min 50 [get_ports {tx_d0[*] tx_v[0]}]
+set_output_delay -clock tx_lclk1 -max -50 [get_ports {tx_d1[*] tx_v[1]}]
+set_output_delay -clock tx_lclk1 -min 50 [get_ports {tx_d1[*] tx_v[1]}]
+set_output_delay -clock tx_lclk2 -max -50 [get_ports {tx_d2[*] tx_v[2]}]
+set_output_delay -clock tx_lclk2 -min 50 [get_ports {tx_d2[*] tx_v[2]}]
+set_output_delay -clock tx_lclk3 -max -50 [get_ports {tx_d3[*] tx_v[3]}]
+set_output_delay -clock tx_lclk3 -min 50 [get_ports {tx_d3[*] tx_v[3]}]
+
+# Lane 0 data and clock leave on one scan_clk edge and are compared on that same edge at the pins.
+set_multicycle_path -setup 0 -to [get_ports {tx_d0[*] tx_v[0]}]
+# lane 0 hold is checked on the launching edge too
+set_multicycle_path -hold -1 -to [get_ports {tx_d0[*] tx_v[0]}]
+# Lane 1 data and clock leave on one scan_clk edge and are compared on that same edge at the pins.
+set_multicycle_path -setup 0 -to [get_ports {tx_d1[*] tx_v[1]}]
+# lane 1 hold is checked on the launching edge too
+set_multicycle_path -hold -1 -to [get_ports {tx_d1[*] tx_v[1]}]
+# Lane 2 data and clock leave on one scan_clk edge and are compared on that same edge at the pins.
+set_multicycle_path -setup 0 -to [get_ports {tx_d2[*] tx_v[2]}]
+# lane 2 hold is checked on the launching edge too
+set_multicycle_path -hold -1 -to [get_ports {tx_d2[*] tx_v[2]}]
+# Lane 3 data and clock leave on one scan_clk edge and are compared on that same edge at the pins.
+set_multicycle_path -setup 0 -to [get_ports {tx_d3[*] tx_v[3]}]
+# lane 3 hold is checked on the launching edge too
+set_multicycle_path -hold -1 -to [get_ports {tx_d3[*] tx_v[3]}]
 
 # resets, asynchronous at the pins
 set_input_delay -clock scan_clk 0 [get_ports {core_rst_n fetch_rst_n lane_rst_n ring_rst_n}]

@@ -38,7 +38,7 @@ lane_clk    port lane_clk                    3200    96      10     func
 ring_clk    port ring_clk                    10000   300     10     func
 scan_clk    port scan_clk                    10000   300     10     shift
 tx_lclkn    port tx_lclk[n], from lane_clk   3200    10      10     func
-tx_lclkn    port tx_lclk[n], from the lane   10000   300     10     shift
+tx_lclkn    port tx_lclk[n], from the lane   10000   10      10     shift
             clock mux output, master
             scan_clk
 ==========  ===============================  ======  ======  =====  =====
@@ -46,8 +46,9 @@ tx_lclkn    port tx_lclk[n], from the lane   10000   300     10     shift
 Uncertainties are in picoseconds, and n is the lane number. The setup
 uncertainty is 3% of the period and the hold uncertainty 10 ps, with
 one exception. The forwarded clocks carry 10 ps for setup and hold in
-functional mode, because lane data and forwarded clock leave on the same
-lane_clk edge and the period's jitter is common to both. The lane output
+both modes, because lane data and forwarded clock leave on the same edge
+(lane_clk, or scan_clk through the lane clock mux in shift mode) and the
+period's jitter is common to both. The lane output
 window below shows why 3% cannot be used there.
 
 All cells and nets carry a 5% derate, early and late. The SRAM macros
@@ -72,14 +73,14 @@ s_axis_tready                          out     fetch_clk  0 to 500    func
 ring_in_data, ring_in_valid            in      ring_clk   0 to 4000   func
 ring_out_data, ring_out_valid          out     ring_clk   0 to 4000   func
 tx_rdy                                 in      lane_clk   0 to 1500   func
-tx_d0 to tx_d3, tx_v                   out     tx_lclkn   -50 to 50   func
-scan_out                               out     core_clk   0 to 0      func
-every data port, scan_in, scan_out     both    scan_clk   0 to 4000   shift
+tx_d0 to tx_d3, tx_v                   out     tx_lclkn   -50 to 50   func, shift
+scan_out                               out     core_clk   0 to 500    func
+other data ports, scan_in, scan_out    both    scan_clk   0 to 4000   shift
 =====================================  ======  =========  ==========  ===========
 
 The reset inputs are asynchronous in both modes, and are constrained as
 described under crossings. The scan chains are not used in functional mode.
-scan_in is then held at 0, and scan_out gets a full core_clk period so that
+scan_in is then held at 0, and scan_out gets half a core_clk period so that
 its wires stay bounded. A chain that ends in another domain is bounded by the
 crossing limit between that domain and core_clk. The tx_lclk outputs carry
 the generated clocks and have no delay of their own. OpenSTA's check_setup
@@ -93,7 +94,8 @@ The lane interface is edge-aligned. Data changes with the rising edge of
 tx_lclk, and the PHY samples it on the falling edge with 600 ps of setup and
 hold, well inside the 1,600 ps half period. The specification requires each
 lane's data to change within 50 ps of that lane's rising tx_lclk edge at the
-pins, at the SS and FF corners. Each lane is timed against its own generated clock with an
+pins, at the SS and FF corners, and the same window holds in shift mode. Each
+lane is timed against its own generated clock with an
 output delay of -50 ps (max) and +50 ps (min). A multicycle path of 0 for
 setup and -1 for hold puts both checks on the edge that launched the data, so
 the two checks read:
@@ -149,7 +151,11 @@ Shift mode
 
 In shift mode scan_mode and scan_en are held at 1 and the functional clock
 pins at 0. scan_clk is the only primary clock, and the forwarded clocks are
-generated from the lane clock mux output with scan_clk as master.
+generated from the lane clock mux output with scan_clk as master. The lane
+outputs keep their functional window against their own forwarded clock.
+Counted from the mean scan_clk arrival instead, they would have to change
+about 175 ps after the lane launch flops are clocked, because the lane_clk
+branch is shorter than the core_clk tree that sets the mean.
 
 SDFHx1 times its D pin whatever scan_en selects, so the functional paths
 between two domains appear in shift mode as scan_clk paths between two

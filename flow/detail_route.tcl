@@ -38,7 +38,8 @@ write_db $flow_dir/5_2_detail_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_2_detail_route.spef
-read_spef $flow_dir/5_2_detail_route.spef
+read_spef -corner slow $flow_dir/5_2_detail_route.spef
+read_spef -corner fast $flow_dir/5_2_detail_route.spef
 set summary [format "%-14s violations %d unrouted %d" detail_route $violations [llength $unrouted]]
 puts $summary
 set channel [open $report_dir/summary.txt a]

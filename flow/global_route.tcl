@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/libraries.tcl
 
-read_db $flow_dir/4_cts.odb
+read_db $flow_dir/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
