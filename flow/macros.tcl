@@ -26,7 +26,7 @@ proc place_sram {inst x y orientation} {
 
 # reorder lines: two columns with their pins facing the channel, tile row A on top
 set reorder_west [ref_x [lindex $reorder_origin 0]]
-set reorder_bottom [ref_y [lindex $reorder_origin 1]]
+set reorder_bottom [snap [ref_y [lindex $reorder_origin 1]] 0.048]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
     continue
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   regexp {u_line(\d)/} [$inst getName] -> line
   set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
   set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
-  set y [expr {$line < 2 ? $reorder_bottom + $height : $reorder_bottom}]
+  set y [expr {$line < 2 ? $reorder_bottom + $height + $sram_stack_gap : $reorder_bottom}]
   if {$line % 2 == 0} {
     place_sram $inst $reorder_west $y MY
   } else {
@@ -61,10 +61,10 @@ foreach inst [$block getInsts] {
     set stack 1
   }
   if {$slice == 1} {
-    set y [expr {$core_bottom + 0.024 + $stack * $height}]
+    set y [expr {$core_bottom + 0.024 + $stack * ($height + $sram_stack_gap)}]
     set orientation [expr {$component eq "r" ? "MY" : "R0"}]
   } else {
-    set y [expr {$core_top - (1 + $stack) * $height}]
+    set y [expr {$core_top - $height - $stack * ($height + $sram_stack_gap)}]
     set orientation [expr {$component eq "r" ? "R180" : "MX"}]
   }
   place_sram $inst $x $y $orientation

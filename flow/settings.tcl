@@ -26,6 +26,9 @@ set slice_boundary_y 120.0
 set line_channel 10.0
 set rate_buffer_east 123.0
 set rate_buffer_gap 1.0
+# A first-row pin lies 0.048 um inside its SRAM edge, and M4 keeps 0.072 um from the wide obstruction
+# of the SRAM below or above it, so stacked SRAMs stand one M4 pitch apart.
+set sram_stack_gap 0.048
 
 # pins
 set west_pitch 0.768
