@@ -44,15 +44,12 @@ close $channel
 
 set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
 file mkdir $flow_dir/logs
-exec $klayout -zz -rd tech_file=$flow_dir/klayout.lyt -rd tech_lef=[file normalize [lindex $lef_files 0]] \
-  -rd lef_files=$sram_lefs -rd out_file=$flow_dir/sram_views.gds \
-  -r flow/sram_views.py >& $flow_dir/logs/sram_views.log
 
-# The SRAM views join the cell libraries. No cell may stay empty, so the stock pass for fakeram
-# cells is withdrawn.
+# The kit has no layout for its fakeram macros, so they stay empty cells, as in the kit's own flow,
+# and sign-off takes them by their LEF pins. Drawing the LEF as layout would put each signal pin
+# 24 nm from the supply pin beside it, closer than M4 spacing allows, inside every SRAM.
 set gds_files [lmap flavour $threshold_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds}]
-lappend gds_files $flow_dir/sram_views.gds
-set ::env(GDS_ALLOW_EMPTY) ""
+set ::env(GDS_ALLOW_EMPTY) [join [lmap macro $sram_macros {string cat ^ $macro \$}] |]
 exec $klayout -zz -rd design_name=[[ord::get_db_block] getName] -rd in_def=$flow_dir/6_final.def \
   -rd in_files=$gds_files -rd seal_file= -rd out_file=$flow_dir/6_final.gds -rd tech_file=$flow_dir/klayout.lyt \
   -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >& $flow_dir/logs/stream.log
