@@ -7,6 +7,12 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# port buffers
+# Every input and output that switches gets a buffer of its own before placement, resets, scan_en and
+# scan_mode among them. The resizer leaves out the clock ports and the lane outputs, whose nets are
+# dont_touch, and the scan ports, which have no net until the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Global placement counts a placement blockage into the fixed area of every fence, which overfills
 # the link strip (GPL-0301). The rows already stop at the keep-out, so its blockage is lifted for
 # this step and put back after it.
@@ -57,8 +63,9 @@ foreach piece $pieces {
 }
 puts "fence blockers: [llength $blockers]"
 
-# scan_en reaches every SE pin on one net until repair builds its tree. It is kept out of the
-# timing-driven net weights for this step only, because its slack would mark every register as critical.
+# scan_en reaches every SE pin from its port buffer on one net until repair builds its tree. It is kept
+# out of the timing-driven net weights for this step only, because its slack would mark every register
+# as critical.
 set_false_path -from [get_ports scan_en]
 
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1

@@ -136,6 +136,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set previous_domain [lindex $ordered 0 3]
   set previous_inst NULL
+
+  # Each chain enters and leaves through a buffer of its own, because sign-off asks for a buffer at
+  # every port that switches.
+  set previous_net [scan_hop $previous_net [$block findInst [lindex $ordered 0 2]] "scan_in_buffer_$chain"]
   foreach member $ordered {
     lassign $member row key name domain
     set inst [$block findInst $name]
@@ -182,6 +186,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$previous_inst isDoNotTouch]} {
     set previous_net [scan_hop $previous_net $previous_inst "scan_hop_$hops"]
     incr hops
+  } else {
+    set previous_net [scan_hop $previous_net $previous_inst "scan_out_buffer_$chain"]
   }
   $port connect $previous_net
   puts [format "chain %d: %d flops, domains %s, ends on %s" $chain [llength $ordered] $domains [$previous_inst getName]]
