@@ -103,7 +103,8 @@
       "+test=reset_all +seed=5",
       "+test=reset_all +seed=6",
       "+test=reset_sweep_input",
-      "+test=reset_sweep_link"
+      "+test=reset_sweep_link",
+      "+test=content +case=odd9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each row gives a failing case that was worked
 through the plan, its severity, the fix that the specification now carries,
-and the test or run that covers it. Rows 15 to 18 come from a second reading
+and the test or run that covers it. Rows 15 to 19 come from a second reading
 of the plan.
 
 .. list-table::
@@ -151,3 +151,18 @@ of the plan.
        commit meanwhile waits for the release.
      - commit straddling run, ring-to-core crossing in the sign-off crossing
        check
+   * - 19
+     - A 1248-pixel width at 9 bpp gives 624-pixel slices and 702-byte chunks,
+       so a 710-byte packet ends 2 bytes into a word, and a two-line frame of
+       416 groups a slice (11,232 bits) leaves the bit packer half a 64-bit
+       word to flush.
+     - minor
+     - W is a multiple of 192 from 192 to 1344, written as W/192 in WIDTH and
+       clipped to 1 to 7 at commit, so 1248 cannot be set. A chunk is then
+       12 × (W/192) × B bytes, a whole number of words, and a frame codes
+       64 × (W/192) × (H/2) groups a slice, a whole number of 64-bit words at
+       every B.
+     - ring run (WIDTH 0 and 9 committed as 1 and 7), geometry check of the
+       model, content run on case odd9 (chunks of 27 and 147 words at 9 and
+       7 bpp), formal proof that the bit packer never flushes a partial word
+       (formal/dsc_bit_packer_flush.sby)

@@ -466,9 +466,63 @@ enable at 1 in shift mode.
 Implementation
 --------------
 
-Package constants are in dsc_pkg. HISTORY_ENTRIES is 8, the bottom of its
-accepted range, because the first placed run came to about 1.6 times the
-planned cell count.
+Package constants are in dsc_pkg. The plan estimated about 50,000 placed
+cells. Run r03 came to 84,353 synthesized and 88,395 placed standard cells
+with HISTORY_ENTRIES at 8, which is the bottom of its accepted range of 8 to
+32, so that constant cannot take the size down any further. The placed count
+is that of the final layout without its 7,889 well taps and the fill.
+
+The table gives the synthesized standard cells and flops of each unit in the
+hierarchical netlist of run r03. They are counted by
+
+.. code-block:: text
+
+   scripts/unit_size.py build/flow/1_synth.v --expect 84353
+
+which adds up the cell instances below each unit's instance paths, counts as
+flops the cells whose names begin with DFF, SDF or DLL, and fails when a cell
+belongs to no unit or the total differs from the expected count. The
+synthesis report lists 84,365 cells for the top module, which are these
+84,353 standard cells and the 12 SRAM macros. The synthesized netlist holds
+plain DFFHQNx1 flops only, because scan flops and lockup latches are put in
+after placement.
+
+=======================================  ======  ======  ==================================================
+unit                                     cells   flops   reason for the size
+=======================================  ======  ======  ==================================================
+input FIFO                               4,385   1,100   eight 130-bit entries in flops, with a 130-bit
+                                                         read multiplexer
+delta decoder and frame control          14,961  1,887   a 396-bit block assembled from up to four beats,
+                                                         three 120-bit delta regions aligned by their
+                                                         variable widths, six samples a cycle and write
+                                                         staging of two blocks
+reorder buffer                           9,504   1,805   per slice three held 128-bit words and a queue of
+                                                         pixels that turns 16-sample words into groups,
+                                                         addressing of four SRAMs
+slice encoder 0                          24,262  2,431   history 8,556 cells (every pixel of a group against
+                                                         every entry, in the early and the in-loop search),
+                                                         predictor 6,479 (nine samples predicted, quantized
+                                                         and reconstructed in one group time), rate control
+                                                         2,239, line buffer 2,212, bit packer 1,457
+slice encoder 1                          24,594  2,431   the same module as slice 0, history 8,586 cells and
+                                                         predictor 6,814
+link packer, link FIFO and lane control  4,294   727     16 entries of 33 bits, CRC-16 over a 32-bit word a
+                                                         cycle, packet and null-word framing
+lane output stages                       84      36      nine launch flops and a forwarded-clock driver a lane
+ring node and configuration              2,224   400     staging registers, committed snapshot and the
+                                                         core's copy of the configuration, clipping at commit
+clock and reset cells                    36      8       four AO22 clock muxes with their inverters, four
+                                                         two-flop reset synchronizers, eight slice clock gates
+scan outputs before stitching            9       0       a tie cell and eight buffers on scan_out
+total                                    84,353  10,825
+=======================================  ======  ======  ==================================================
+
+The two slices differ by 332 cells, because synthesis keeps each instance as
+a module of its own and maps it separately. The slice rows leave out their
+clock gates, which are counted with the clock and reset cells. From
+synthesis to the final layout the count grows by 4,042 cells, net of the
+synthesis buffers removed before global placement and of the tree, repair
+and 7,287 hold buffers added later.
 
 The RTL and the outline are frozen from the first full pass to GDS on. A
 later RTL change needs a reason from a report, a review finding or a failing

@@ -55,6 +55,8 @@ resets           192 x 4, 8 bpp        base frame sent again after each reset sc
 decoder          192 x 4, 8 bpp        random and over-wide delta widths, early and late
                                        tlast, extra beats, stray blocks
 starve12         1344 x 6, 12 bpp      left half flat, right half random
+odd9             192 x 4, 9 bpp, then  natural content, chunks of 27 and 147 words, an odd
+                 1344 x 2, 7 bpp       number of words
 ===============  ====================  =====================================================
 
 Testbench
@@ -74,7 +76,7 @@ watchdog stops every run at 400 us of simulated time.
 run                  checks
 ===================  ========================================================================
 workload             the workload case word for word; prints the burst and link figures
-content              noisy6, flat_textured8 and bpp12, each bit-exact
+content              noisy6, flat_textured8 and bpp12, each bit-exact; a second run on odd9
 history              history, decoder and starve12
 stress               random per-lane tx_rdy, random AXI gaps, ring reads during traffic
 ring                 register reset values, reads and writes, pass-through, cut and
@@ -127,6 +129,14 @@ check_floorplan.tcl   utilization, keep-out, pin sides and layers,     a cell mo
                       supply connections, SLVT share of cells          swapped to SLVT
 ====================  ===============================================  ==========================
 
+Two more scripts write the hand-off reports from the same database and
+parasitics, and exit non-zero when a figure cannot be read. lane_skew.tcl
+gives each lane's tx_lclk insertion, the earliest and latest tx_d and tx_v
+change against that lane's rising tx_lclk edge, and the spread of the four
+tx_lclk pins, at SS and FF. pin_order.tcl lists every east-edge pin from north
+to south with its lane, layer, centre and width, and the other edges by port
+group. Both are quoted in the integration notes.
+
 The scan shift simulation holds scan_mode and scan_en at 1 and the resets
 asserted, and shifts twice the longest chain plus 64 cycles. The kit's model
 of the scan flop updates in zero time and races against a clock that passes
@@ -136,3 +146,21 @@ through a buffer tree, so the simulation uses its own model of SDFHx1 to x4
 The SDC does not limit clock-path slew, so the clock-pin slew is left to the
 sign-off command's clocks check. The design is implemented flat, so no flat
 timing across a hierarchy is needed.
+
+Formal proof
+------------
+
+One mutant of the bit packer, which flushes a partial word at the end of a
+frame, survives every bench run, because no input reaches it. A slice codes
+64 x (W/192) x (H/2) groups a frame, and at every rate from 6 to 12 bpp that
+is a whole number of 64-bit words, so the packer never holds a partial word
+when the frame ends. ``make formal`` proves this with SBY (k-induction, smtbmc
+with z3) on the slice encoder with its coder, rate control, mode select and
+bit packer. The predictor, history, line buffer, SRAMs and rate buffer port
+are free inputs. The environment resets the slice in the first cycle, keeps
+bpp between 6 and 12, starts a frame only when the slice is idle, and ends
+it only after a multiple of 64 groups. The assertion is that the packer's
+flush never meets a non-zero bit count. The same harness with frames that may
+end after any group (task any_length) must fail, and does, with a one-group
+frame at 8 bpp that leaves 24 bits. The proof rests on the reorder buffer
+marking the last group of a frame at that count, which only the bench checks.

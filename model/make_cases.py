@@ -296,6 +296,12 @@ def build_cases(entries, only=None):
         case.add_frame(config(1344, 6, 12), content)
         cases.append(case)
 
+    if wanted("odd9"):
+        case = Case("odd9", "chunks of an odd number of words: 192 x 4 at 9 bpp and 1344 x 2 at 7 bpp")
+        case.add_frame(config(192, 4, 9), natural(192, 4, 911))
+        case.add_frame(config(1344, 2, 7), natural(1344, 2, 912))
+        cases.append(case)
+
     if wanted("decoder"):
         case = Case("decoder", "random block widths 0 to 8; a quarter of the widths over-wide (fields up to 15), "
                                "early tlast, late tlast, beats past the fourth, random bits after a block's "
