@@ -61,7 +61,7 @@ xcheck: $(FLOW_DIR)/1_synth.v
 # parasitics that the sign-off command extracted, one corner a session.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_ARGS ?=
-SIGNOFF_SPEF := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
+SIGNOFF_SPEF := SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
 .PHONY: signoff
 signoff: $(FLOW_DIR)/6_final.odb
 	@status=0; \

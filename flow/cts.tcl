@@ -89,6 +89,32 @@ foreach gate [$block getInsts] {
 join_fences
 global_connect
 
+# scan_clk port buffer
+# scan_clk reaches the four clock muxes through one buffer at its pin, because a port that meets
+# logic directly breaks the port buffer rule, and the bare port drove 38 fF with 307 ps of slew.
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_root [odb::dbInst_create $block [$database findMaster BUFx8_ASAP7_75t_SL] scan_clock_root]
+set scan_root_net [odb::dbNet_create $block scan_clock_root_out]
+$scan_root_net setSigType CLOCK
+set scan_net_held [$scan_net isDoNotTouch]
+$scan_net setDoNotTouch 0
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $scan_root_net
+  $inst setDoNotTouch $held
+}
+[$scan_root findITerm A] connect $scan_net
+[$scan_root findITerm Y] connect $scan_root_net
+$scan_net setDoNotTouch $scan_net_held
+set pin_box [$scan_port getBBox]
+set core [$block getCoreArea]
+$scan_root setLocation [expr {[$core xMin] + [dbu 1.0]}] [expr {max([$core yMin], [$pin_box yMin] - [dbu 0.5])}]
+$scan_root setPlacementStatus PLACED
+
 # Trees for core_clk, fetch_clk, ring_clk and the lane_clk branch. The lane trunk, tap and leaves
 # are left out, so the builder keeps them as they are. Each mux stays at its pin and drives a root
 # buffer beside it, because the builder puts its root at the centre of the sinks and an AO22 cannot
@@ -123,9 +149,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -clk_nets [lmap net $tree_nets {$net getName}]
 
-# SRAM leaves: a copy of the nearest register leaf (buffer or gate), fed from the same net and placed
-# at the SRAM's clock pin, sized so that the SRAM is clocked with that leaf's registers
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 proc leaves_below {net} {
@@ -149,6 +172,97 @@ proc leaves_below {net} {
   return $leaves
 }
 
+# Leaf clusters by load and extent. The builder measures a cluster's diameter on sink coordinates
+# scaled by the span of each axis, so where a tree's sinks stand in a narrow column (fetch_clk in
+# the input FIFO) one leaf took 30 registers over 126 um and gave 96 ps of clock slew at TT. A leaf
+# over either limit is cut in two across its longer side, at the cut that leaves the shorter halves,
+# and the parasitics are estimated again until every leaf is within both.
+set leaf_max_load 30e-15
+set leaf_max_extent [dbu 100]
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc extent {sinks} {
+  set xs [lmap iterm $sinks {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $sinks {lindex [centre [$iterm getInst]] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc cut_sinks {sinks} {
+  set axis [expr {[lindex [extent $sinks] 0] >= [lindex [extent $sinks] 1] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [centre [$iterm getInst]] $axis]}]]
+  set first [lindex $sorted 0 1]
+  set last [lindex $sorted end 1]
+  set best 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set longer [expr {max([lindex $sorted $i-1 1] - $first, $last - [lindex $sorted $i 1])}]
+    if {$i == 1 || $longer < $shortest} {
+      set shortest $longer
+      set best $i
+    }
+  }
+  set sinks [lmap entry $sorted {lindex $entry 0}]
+  return [list [lrange $sinks 0 $best-1] [lrange $sinks $best end]]
+}
+
+proc place_at_sinks {inst sinks} {
+  set xs [lmap iterm $sinks {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $sinks {lindex [centre [$iterm getInst]] 1}]
+  $inst setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
+set tree_roots [concat [lmap domain {core fetch ring} {$block findNet ${domain}_clock_tree}] [$block findNet lane_branch_out]]
+set leaves_cut 0
+while {1} {
+  estimate_parasitics -placement
+  set cut 0
+  foreach root $tree_roots {
+    foreach leaf [leaves_below $root] {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      set sinks [leaf_sinks $leaf_net]
+      set load [[sta::find_net [$leaf_net getName]] capacitance [sta::cmd_scene] max]
+      if {[llength $sinks] < 2 || ($load <= $leaf_max_load && [tcl::mathop::+ {*}[extent $sinks]] <= $leaf_max_extent)} {
+        continue
+      }
+      lassign [cut_sinks $sinks] kept moved
+      set count 1
+      while {[$block findInst [$leaf getName]_$count] ne "NULL" || [$block findNet [$leaf_net getName]_$count] ne "NULL"} {
+        incr count
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_$count]
+      set copy_net [odb::dbNet_create $block [$leaf_net getName]_$count]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_at_sinks $leaf $kept
+      place_at_sinks $copy $moved
+      puts [format "%s: %.1f fF over %.1f um, cut into %d and %d sinks" [$leaf getName] [expr {$load * 1e15}] \
+        [expr {[tcl::mathop::+ {*}[extent $sinks]] / 1000.0}] [llength $kept] [llength $moved]]
+      incr cut
+    }
+  }
+  incr leaves_cut $cut
+  if {!$cut} {
+    break
+  }
+}
+puts "leaf clusters cut: $leaves_cut"
+
+# SRAM leaves: a copy of the nearest register leaf (buffer or gate), fed from the same net and placed
+# at the SRAM's clock pin, sized so that the SRAM is clocked with that leaf's registers
 proc sink_arrival {pin} {
   sta::worst_slack_cmd max
   set found {}

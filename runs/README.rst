@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow, with the commit of the sources it used.
 Timing is at SS with OCV and the specification's uncertainty, on the placed
 design with ideal clocks until a tree is built, and from sign-off's own
-extraction once the design is routed. Cells count standard cells,
-taps included, without macros. A record of each run that decided something
+extraction once the design is routed. Cells count the logic cells of the
+stage report, without macros, well taps, tie cells and fill. A record of each run that decided something
 sits beside this table.
 
 .. list-table::

@@ -1,7 +1,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CLOCK_CORNER)
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/4_cts.odb"}]
-set process [dict get {SS SS FF FF} $corner]
+set process [dict get {SS SS TT TT FF FF} $corner]
 
 # The forwarded clocks are generated clocks, whose latency mixes corners in a session with several,
 # so each corner is loaded alone.

@@ -160,7 +160,7 @@ says = "FAIL  SLVT"
 name = "fetch_leaf_detour"
 build = "CLOCK_DB=build/flow/6_final.odb openroad -no_init -exit tests/faults/fetch_leaf_detour.tcl"
 needs = ["build/flow/6_final.odb", "build/flow/5_3_eco.spef"]
-command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make clock-report CLOCK_DB=build/flow/6_final.odb"
+command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_TT=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make clock-report CLOCK_DB=build/flow/6_final.odb"
 says = "FAIL fetch_clk_skew at SS"
 
 [[fault]]
