@@ -25,7 +25,101 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the split slice gates load their enables about 200 times
+# Slice gate enables. A slice gate and its copies from the clock tree stage share one enable, 243
+# pins over the slice. Left to repair_design, it became chains of up to eight buffers on the
+# tightest core_clk setup paths, which the setup repair after global routing unbuffered until 39
+# pins shared one buffer. Buffers already on the enable are taken off, and it gets a tree of its
+# own over the placed gates, 12 pins to a buffer, before repair_design sees it. Its buffers are
+# dont_touch, and so are the nets into them (RSZ-3006), so that no later repair takes them off again.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_pins {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap iterm $pins {lindex [centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $pins {lindex [centre [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $pins {list $iterm [lindex [centre [$iterm getInst]] $axis]}]] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]]
+}
+
+proc buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[buffers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+set enables {}
+foreach gate [$block getInsts] {
+  if {![string match {u_slice[0-9]/u_gate*/u_icg*} [$gate getName]]} {
+    continue
+  }
+  set net [[$gate findITerm ENA] getNet]
+  while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  dict set enables [$net getName] $net
+}
+set enable_buffers {}
+dict for {name net} $enables {
+  lappend enable_buffers {*}[lmap inst [buffers_below $net] {$inst getName}]
+}
+# remove_buffers takes off every buffer of the design when none of its arguments is found
+if {[llength $enable_buffers]} {
+  if {[llength [get_cells $enable_buffers]] != [llength $enable_buffers]} {
+    error "enable buffers not found: $enable_buffers"
+  }
+  remove_buffers {*}$enable_buffers
+}
+
+set enable_fanout 12
+set enable_tree {}
+set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+dict for {name net} $enables {
+  set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "ENA" ? $iterm : [continue]}}]
+  set count 0
+  while {[llength $pins] > $enable_fanout} {
+    set inputs {}
+    foreach cluster [split_pins $pins $enable_fanout] {
+      incr count
+      set buffer [odb::dbInst_create $block $enable_master ${name}_buffer_$count]
+      set buffer_net [odb::dbNet_create $block ${name}_$count]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      set xs [lmap iterm $cluster {lindex [centre [$iterm getInst]] 0}]
+      set ys [lmap iterm $cluster {lindex [centre [$iterm getInst]] 1}]
+      $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      lappend enable_tree $buffer
+      lappend inputs [$buffer findITerm A]
+    }
+    set pins $inputs
+  }
+  puts "$name: [llength [buffers_below $net]] enable buffers"
+}
+foreach buffer $enable_tree {
+  $buffer setDoNotTouch 1
+  foreach pin {A Y} {
+    [[$buffer findITerm $pin] getNet] setDoNotTouch 1
+  }
+}
+puts "enable buffers taken off: [llength $enable_buffers]"
+estimate_parasitics -placement
+
 repair_design
 
 # Setup and hold at SS and FF together, with the port budgets against the built trees. The hold
@@ -59,5 +153,24 @@ optimize_mirroring
 check_placement -verbose
 
 report_stage cts_repair 1
+
+# clock gating setup and enable slew at both corners
+set enable_pins [get_pins -hierarchical */ENA]
+report_checks -path_delay max -corner slow -to $enable_pins -format end -group_path_count 5
+foreach corner {slow fast} {
+  set worst {0 {}}
+  foreach pin $enable_pins {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge [sta::find_scenes_matching $corner] max 0 1]
+        if {$slew > [lindex $worst 0]} {
+          set worst [list $slew [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  puts [format "worst enable slew at %s: %s ps at %s" $corner {*}$worst]
+}
+
 report_worst_slack -min -digits 1
 write_db $flow_dir/4_cts.odb
