@@ -69,6 +69,11 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
+# scan_mode changes only while the clocks are stopped and is constant in both sign-off modes, so it
+# has no hold relation. Timed from the ideal scan_clk edge, every path from it would miss hold by
+# about the tree's insertion delay, and its hold buffers landed on the core reset trunk that the
+# reset synchronizer shares with scan_mode (-87 ps of core_clk setup in a first r04 attempt).
+set_false_path -hold -from [get_ports scan_mode]
 repair_timing -hold -hold_margin 5
 join_fences
 global_route -start_incremental

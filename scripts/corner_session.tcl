@@ -30,7 +30,8 @@ if {![file exists $database]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/dsc_link_func.sdc
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+read_sdc constraints/dsc_link_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # extracted parasitics of this corner where given, else the flow's placement estimate
