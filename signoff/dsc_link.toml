@@ -140,6 +140,24 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
+# committed hand-off views, held to the ones that make views builds from the final database
+
+[[rebuilt]]
+committed = "views/dsc_link.lef"
+built = "build/flow/views/dsc_link.lef"
+
+[[rebuilt]]
+committed = "views/dsc_link_SS.lib"
+built = "build/flow/views/dsc_link_SS.lib"
+
+[[rebuilt]]
+committed = "views/dsc_link_TT.lib"
+built = "build/flow/views/dsc_link_TT.lib"
+
+[[rebuilt]]
+committed = "views/dsc_link_FF.lib"
+built = "build/flow/views/dsc_link_FF.lib"
+
 # own checks, each failing on a damaged copy
 
 [[fault]]
