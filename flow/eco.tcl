@@ -92,6 +92,36 @@ foreach leaf [$block getInsts] {
 
 # Only the resized leaves may move while they are legalized, and the wires of their nets are
 # routed again.
+# lane clock mux select
+# Global placement pulled the select inverter of the lane clock mux to the scan_mode pin, 115 um from
+# its mux, whose select then switched in 377 ps at SS. Both are dont_touch with the lane branch, so
+# no repair reaches them, and the inverter is moved beside its mux.
+set mux [$block findInst u_lane_clock_mux/u_mux]
+set inverter [$block findInst u_lane_clock_mux/u_select_inverter]
+lassign [$mux getLocation] mux_x mux_y
+$inverter setDoNotTouch 0
+$inverter setLocation [expr {$mux_x - [[$inverter getMaster] getWidth]}] $mux_y
+$inverter setDoNotTouch 1
+lappend changed $inverter
+
+# slew on the extracted wires
+# The clock gates' test enables came out of routing at up to 337 ps at FF, over the 320 ps limit,
+# on nets that the estimate had left just under it. repair_design runs again with a margin, on the
+# extracted parasitics, and its new buffers are placed and routed with the resized leaves.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [[$inst getMaster] getName]
+}
+source $platform_dir/setRC.tcl
+set_dont_use [concat $dont_use_cells $slvt_cells]
+repair_design -slew_margin 15
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco            slew repair added [expr {[llength [$block getInsts]] - [dict size $before]}] buffers"
+
 if {[llength $changed]} {
   set unlocked {}
   foreach inst [$block getInsts] {

@@ -6,7 +6,19 @@ read_db $flow_dir/6_1_fill.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Cells made dont_touch before they were connected (the gate enable buffers) would be skipped, so
+# they are released for the connection.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 
