@@ -131,6 +131,9 @@ if {[llength $changed]} {
     }
   }
   remove_fillers
+
+  # New buffers inside a fence join it, or the legalizer would have to find them room outside.
+  join_fences
   detailed_placement
   foreach inst $unlocked {
     $inst setPlacementStatus PLACED
