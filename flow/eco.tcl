@@ -92,6 +92,12 @@ foreach leaf [$block getInsts] {
 
 # Only the resized leaves may move while they are legalized, and the wires of their nets are
 # routed again.
+# Global route follows the edits below incrementally, so it starts before them: nets that repair
+# makes before the start get no guides and stay unrouted.
+set top_layer [lindex $signal_layers 1]
+set_routing_layers -signal [join $signal_layers -] -clock M4-$top_layer
+global_route -start_incremental
+
 # lane clock mux select
 # Global placement pulled the select inverter of the lane clock mux to the scan_mode pin, 115 um from
 # its mux, whose select then switched in 377 ps at SS. Both are dont_touch with the lane branch, so
@@ -140,9 +146,6 @@ if {[llength $changed]} {
   }
   check_placement -verbose
 
-  set top_layer [lindex $signal_layers 1]
-  set_routing_layers -signal [join $signal_layers -] -clock M4-$top_layer
-  global_route -start_incremental
   foreach leaf $changed {
     foreach iterm [$leaf getITerms] {
       set net [$iterm getNet]
