@@ -7,7 +7,7 @@ configured over the register ring on the north edge, and drives the panel PHY
 over four byte lanes with forwarded clocks on the east edge. The PHY PLL's
 keep-out takes the south-east corner. The block is integrated as a black box
 from the views below, and everything that the top level has to respect at the
-block's boundary is given here. Figures are from run r03 unless a table says
+block's boundary is given here. Figures are from run r04 unless a table says
 otherwise.
 
 Views
@@ -160,7 +160,7 @@ serves the PHY's capture, and the 50 ps window stays with the figures below.
 Lane skew
 ~~~~~~~~~
 
-Run r03, final database, with the parasitics that the sign-off command
+Run r04, final database, with the parasitics that the sign-off command
 extracted, one corner in each session (``make lane-skew``). The insertion is
 the late arrival of lane_clk's rising edge at the tx_lclk pin. A change is
 the arrival of tx_d or tx_v at its pin less the arrival of tx_lclk at its pin,
@@ -170,20 +170,20 @@ negative before the edge.
 ====  ======  ==============  =============  ===========
 lane  corner  insertion (ps)  earliest (ps)  latest (ps)
 ====  ======  ==============  =============  ===========
-0     SS      224.6           -3.2           20.4
-1     SS      224.1           -6.0           28.8
-2     SS      224.0           -3.5           19.6
-3     SS      223.1           -3.3           19.8
-0     FF      140.3           -2.7           9.9
-1     FF      139.5           -4.3           13.1
-2     FF      139.3           -2.9           9.4
-3     FF      139.6           -3.1           9.3
+0     SS      230.4           -11.3          17.9
+1     SS      229.9           -11.0          13.1
+2     SS      230.1           -11.3          12.9
+3     SS      230.1           -11.5          15.1
+0     FF      145.3           -8.4           6.7
+1     FF      144.5           -8.1           4.8
+2     FF      144.8           -8.4           4.7
+3     FF      145.5           -8.5           5.4
 ====  ======  ==============  =============  ===========
 
-The four tx_lclk pins lie within 1.5 ps of each other at SS and 1.0 ps at FF,
+The four tx_lclk pins lie within 0.5 ps of each other at SS and 1.0 ps at FF,
 against the limit of 150 ps.
 
-The models give each lane's window as the data arcs less the tx_lclk rising
+In run r03, the models gave each lane's window as the data arcs less the tx_lclk rising
 arc at the 5 fF pin load. The model's window is narrower than the block's own
 figure by about 10 ps on each side at SS and 6 ps at FF, which is the 5%
 derate on the two branches beyond the lane leaf that the model leaves out.
@@ -213,7 +213,7 @@ Pin order
 The lanes sit on the east edge in the PHY's lane order, lane 0 to the north.
 Each lane's pins are 1.152 um apart with tx_lclk in the middle on M6, and
 tx_rdy at the north end of the group. ``make pin-order`` writes the table
-from the final database. Run r03:
+from the final database. Run r04:
 
 .. list-table:: East-edge pins, north to south
    :header-rows: 1
@@ -491,7 +491,7 @@ from the final database. Run r03:
 
 The other edges hold the AXI, scan, clock and reset pins on the west edge,
 the ring on the north edge, and lane_clk and lane_rst_n on the south edge
-just west of the keep-out. Run r03:
+just west of the keep-out. Run r04:
 
 .. list-table:: Pins of the other edges, along each edge (y on the west edge, x on the north and south edges)
    :header-rows: 1
@@ -660,12 +660,11 @@ VSS     M9     2.28, 23.88, 45.48, 67.08, 88.68, 110.28, 131.88, 153.48
 ======  =====  ==========================================================
 
 The static drop inside the block, with ideal supplies on the M9 straps, was
-1.14% on VDD (7.96 mV) and 1.08% on VSS (7.58 mV) at 70.4 mW, the workload's
-power at TT (run r03, sign-off ir and power). The SRAMs count at their stated
+1.31% (9.2 mV) at 70.5 mW, the workload's power at TT (run r04, sign-off ir
+and power). The SRAMs count at their stated
 powers, so the figure is an estimate. The limit of 2.5% per rail holds for
 the block and the top-level grid together, because their drops add. The top
-level may therefore drop at most 1.36% on VDD and 1.42% on VSS up to the
-straps.
+level may therefore drop at most 1.19% up to the straps.
 
 Resets
 ------
@@ -732,17 +731,11 @@ capture timing at speed is not covered by the views.
 Open items
 ----------
 
-- The views and figures on this page are from run r03, which is not signed
-  off. The committed views must be rebuilt from the final database and
-  committed again, or sign-off's rebuilt check fails.
-- The misses of run r03 listed in signoff/pending (hold in shift mode, slew,
-  clock-pin slew, ports without a buffer, M4 spacing at the SRAM pins) are
-  inside the block. Their fixes leave the pins in place but may move the
-  arcs.
 - The SRAMs have typical timing only, so the arcs through them in the SS and
-  FF models are estimates.
+  FF models are estimates, and so are their power and the IR drop.
 - Each model holds one arc for each output and clock edge, with the late
   arrival of its corner, so hold at the top level is checked with the FF
   model.
 - scan_en has no arc, so its change between shift and capture is not timed
   by the views.
+- The abstract has not been read by a top-level router yet.

@@ -119,11 +119,13 @@ reset_xcheck.sh       no control output is unknown after the resets    the reset
                       the synthesized netlist
 clock_report.tcl      core_clk and fetch_clk skew and insertion,       a fetch_clk leaf buffer
                       lane_clk insertion to the launch flops and the   shrunk and moved across
-                      tx_lclk pins, tx_lclk lane-to-lane skew, each    the core
-                      corner in a session of its own
+                      tx_lclk pins, tx_lclk lane-to-lane skew, the     the core
+                      worst clock-pin slew of each clock at SS, TT
+                      and FF (at most 60 ps at TT), each corner in a
+                      session of its own
 lane_window.tcl       per lane, the change of tx_d and tx_v against    the forwarded-clock
                       the rising edge of its tx_lclk at the pins, at   driver of lane 2 swapped
-                      SS and FF                                        to a slow cell
+                      SS and FF, in functional and shift mode          to a slow cell
 check_floorplan.tcl   utilization, keep-out, pin sides and layers,     a cell moved into the
                       macro legality, scan chains, signal layers,      keep-out, and slice cells
                       supply connections, SLVT share of cells          swapped to SLVT
@@ -143,8 +145,12 @@ of the scan flop updates in zero time and races against a clock that passes
 through a buffer tree, so the simulation uses its own model of SDFHx1 to x4
 (tests/scan_shift_cells.v), which updates non-blocking.
 
-The SDC does not limit clock-path slew, so the clock-pin slew is left to the
-sign-off command's clocks check. The design is implemented flat, so no flat
+The SDC does not limit clock-path slew. The clock report still reads the
+slew at every register, gate and SRAM clock pin, and holds it to the
+specification's 60 ps at TT, as the sign-off command's clocks check does. On
+run r03's final database it failed as that check did (89.3 ps at an input
+FIFO flop), and also on a lane reset synchronizer flop at 71.8 ps that the
+sign-off command did not count. The design is implemented flat, so no flat
 timing across a hierarchy is needed.
 
 Formal proof

@@ -55,3 +55,14 @@ sits beside this table.
      - 0
      - 146 deck, 4 router
      - r03_clock_trees_and_route.rst
+   * - r04
+     - 7e4fec7
+     - GDS and full sign-off, from an empty build folder
+     - 88,104
+     - 38,323
+     - +16.3 (func, SS)
+     - 0 (func)
+     - func and shift -3.9 ps at FF
+     - 0
+     - 0 deck, 0 router
+     - r04_closure.rst
