@@ -304,7 +304,8 @@ Own checks of that run, with sign-off's parasitics: core_clk insertion
 tx_lclk pins, tx_lclk lane skew 0.5 ps (1.0 ps), worst clock-pin slew at TT
 66.5 ps (core_clk, an SRAM pin), 43.7 ps (fetch_clk), 30.3 ps (lane_clk)
 and 30.0 ps (ring_clk). Lane windows -11.5 to +17.9 ps (SS) and -8.5 to
-+6.7 ps (FF) in both modes.
++6.7 ps (FF) in both modes. XCHECK PASS. Scan shift PASS through all eight
+chains (1,353 flops each, 1,354 in chain 7).
 
 Not run: ``signoff run --release`` was started on the first layout and
 stopped unfinished, and the DRC deck covered 77 of 384 windows.
