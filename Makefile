@@ -71,6 +71,7 @@ signoff: $(FLOW_DIR)/6_final.odb
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-window CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-skew CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory liberty-window || status=1; \
 	$(MAKE) --no-print-directory pin-order PIN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -129,6 +129,10 @@ lane_window.tcl       per lane, the change of tx_d and tx_v against    the forwa
 check_floorplan.tcl   utilization, keep-out, pin sides and layers,     a cell moved into the
                       macro legality, scan chains, signal layers,      keep-out, and slice cells
                       supply connections, SLVT share of cells          swapped to SLVT
+liberty_window.py     per lane and corner, the window that the         the lane_clk arc of
+                      timing models give: each tx_d and tx_v arc       tx_lclk[2] taken out of
+                      from lane_clk less the tx_lclk arc, at a 5 fF    the SS model
+                      load, read from the Liberty files
 ====================  ===============================================  ==========================
 
 Two more scripts write the hand-off reports from the same database and

@@ -82,17 +82,20 @@ if {[llength $enable_buffers]} {
   remove_buffers {*}$enable_buffers
 }
 
-set enable_fanout 12
-set enable_tree {}
-set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-dict for {name net} $enables {
-  set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "ENA" ? $iterm : [continue]}}]
+# Pins are cut into clusters of at most tree_fanout, each under a buffer at its centre, level by
+# level, until the net itself drives no more than tree_fanout of them.
+set tree_fanout 12
+set tree_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+proc build_tree {name net pins} {
+  global tree_fanout tree_master
+  set block [ord::get_db_block]
+  set buffers {}
   set count 0
-  while {[llength $pins] > $enable_fanout} {
+  while {[llength $pins] > $tree_fanout} {
     set inputs {}
-    foreach cluster [split_pins $pins $enable_fanout] {
+    foreach cluster [split_pins $pins $tree_fanout] {
       incr count
-      set buffer [odb::dbInst_create $block $enable_master ${name}_buffer_$count]
+      set buffer [odb::dbInst_create $block $tree_master ${name}_buffer_$count]
       set buffer_net [odb::dbNet_create $block ${name}_$count]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $buffer_net
@@ -104,23 +107,96 @@ dict for {name net} $enables {
       set ys [lmap iterm $cluster {lindex [centre [$iterm getInst]] 1}]
       $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
       $buffer setPlacementStatus PLACED
-      lappend enable_tree $buffer
+      lappend buffers $buffer
       lappend inputs [$buffer findITerm A]
     }
     set pins $inputs
   }
-  puts "$name: [llength [buffers_below $net]] enable buffers"
-}
-foreach buffer $enable_tree {
-  $buffer setDoNotTouch 1
-  foreach pin {A Y} {
-    [[$buffer findITerm $pin] getNet] setDoNotTouch 1
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+    foreach pin {A Y} {
+      [[$buffer findITerm $pin] getNet] setDoNotTouch 1
+    }
   }
+  return $buffers
+}
+
+dict for {name net} $enables {
+  set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "ENA" ? $iterm : [continue]}}]
+  build_tree $name $net $pins
+  puts "$name: [llength [buffers_below $net]] enable buffers"
 }
 puts "enable buffers taken off: [llength $enable_buffers]"
 estimate_parasitics -placement
 
 repair_design
+
+# Test enables of the clock gates
+# scan_mode reaches the SE pins of about 490 gate copies over both slices. repair_design buffered
+# them as nets of 30 to 66 pins under one BUFx24, which met the slew limit on the placement
+# estimate only: 337 ps at FF on the routed wires of r04, against 320 ps. Buffers that feed SE pins
+# alone are taken off, and the pins get a placed tree like the enables. scan_mode is constant in
+# both modes, so the tree carries no timing.
+proc test_enable_only {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {$iterm eq [$inst findITerm Y]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+      continue
+    }
+    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A" && ![$load isDoNotTouch] && [test_enable_only $load]} {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+set test_buffers {}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  if {![llength [[$input getNet] getBTerms]] && [test_enable_only $inst]} {
+    lappend test_buffers [$inst getName]
+  }
+}
+if {[llength $test_buffers]} {
+  if {[llength [get_cells $test_buffers]] != [llength $test_buffers]} {
+    error "test enable buffers not found: $test_buffers"
+  }
+  remove_buffers {*}$test_buffers
+}
+set test_nets [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate isDoNotTouch]} {
+    continue
+  }
+  set iterm [$gate findITerm SE]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    dict lappend test_nets [$net getName] $iterm
+  }
+}
+set test_tree {}
+set test_index 0
+dict for {name pins} $test_nets {
+  if {[llength $pins] > $tree_fanout} {
+    incr test_index
+    lappend test_tree {*}[build_tree test_enable_$test_index [$block findNet $name] $pins]
+  }
+  puts "test enable net $name: [llength $pins] SE pins"
+}
+puts "test enable buffers taken off: [llength $test_buffers], tree buffers: [llength $test_tree]"
+estimate_parasitics -placement
 
 # Setup and hold at SS and FF together, with the port budgets against the built trees. The hold
 # margin covers the spread between this estimate and extracted wires. The lane stages and their
@@ -159,12 +235,10 @@ check_placement -verbose
 
 report_stage cts_repair 1
 
-# clock gating setup and enable slew at both corners
-set enable_pins [get_pins -hierarchical */ENA]
-report_checks -path_delay max -corner slow -to $enable_pins -format end -group_path_count 5
-foreach corner {slow fast} {
+# clock gating setup, and enable and test enable slew at both corners
+proc worst_slew {pins corner} {
   set worst {0 {}}
-  foreach pin $enable_pins {
+  foreach pin $pins {
     foreach vertex [$pin vertices] {
       foreach edge {rise fall} {
         set slew [$vertex slew_scenes_string $edge [sta::find_scenes_matching $corner] max 0 1]
@@ -174,7 +248,14 @@ foreach corner {slow fast} {
       }
     }
   }
-  puts [format "worst enable slew at %s: %s ps at %s" $corner {*}$worst]
+  return $worst
+}
+set enable_pins [get_pins -hierarchical */ENA]
+set test_pins [get_pins [lmap gate [$block getInsts] {expr {[string match ICG* [[$gate getMaster] getName]] ? "[$gate getName]/SE" : [continue]}}]]
+report_checks -path_delay max -corner slow -to $enable_pins -format end -group_path_count 5
+foreach corner {slow fast} {
+  puts [format "worst enable slew at %s: %s ps at %s" $corner {*}[worst_slew $enable_pins $corner]]
+  puts [format "worst test enable slew at %s: %s ps at %s" $corner {*}[worst_slew $test_pins $corner]]
 }
 
 report_worst_slack -min -digits 1

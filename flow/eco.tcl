@@ -35,6 +35,58 @@ set families {
   BUF {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   ICG {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 }
+# Legalization moves no other cell, so a leaf takes only the sizes that fit in the gap of its row:
+# in r04 an ICGx8DC found no room in the channel beside its SRAM, landed 25 um away, and its wire
+# gave the SRAM clock pin 66.5 ps of slew at TT and a hold miss at the SRAM inputs.
+proc row_gap {leaf} {
+  set box [$leaf getBBox]
+  set left [expr {[$box xMin] - [dbu 20]}]
+  set right [expr {[$box xMax] + [dbu 20]}]
+  set gap_left $left
+  set gap_right $right
+  foreach inst [[ord::get_db_block] getInsts] {
+    set other [$inst getBBox]
+    if {$inst eq $leaf || ![$inst isPlaced] || [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax] || [$other xMax] <= $left || [$other xMin] >= $right} {
+      continue
+    }
+    if {[$other xMax] <= [$box xMin]} {
+      set gap_left [expr {max($gap_left, [$other xMax])}]
+    } elseif {[$other xMin] >= [$box xMax]} {
+      set gap_right [expr {min($gap_right, [$other xMin])}]
+    } else {
+      error "[$inst getName] overlaps [$leaf getName]"
+    }
+  }
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$boundary yMax] <= [$box yMin] || [$boundary yMin] >= [$box yMax]} {
+        continue
+      }
+      foreach edge [list [$boundary xMin] [$boundary xMax]] {
+        if {$edge <= [$box xMin]} {
+          set gap_left [expr {max($gap_left, $edge)}]
+        } elseif {$edge >= [$box xMax]} {
+          set gap_right [expr {min($gap_right, $edge)}]
+        }
+      }
+    }
+  }
+  return [expr {$gap_right - $gap_left}]
+}
+
+# worst slew at a pin at SS, in ps
+proc pin_slew {pin} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes_matching slow] max 0 1])}]
+    }
+  }
+  return $worst
+}
+
+# An SRAM clock pin at 55 ps at SS is at about 50 ps at TT, under the 60 ps that the clock report allows.
+set sram_clock_slew 55
 set changed {}
 foreach leaf [$block getInsts] {
   if {![string match *_ram_clock_leaf [$leaf getName]]} {
@@ -73,24 +125,32 @@ foreach leaf [$block getInsts] {
   set target [tcl::mathfunc::min {*}$registers]
   set before [sink_arrival $sram_pin]
 
+  set gap [row_gap $leaf]
   set best {}
   foreach size [dict get $families $family] {
-    $leaf swapMaster [$database findMaster $size]
+    set size_master [$database findMaster $size]
+    if {[$size_master getWidth] > $gap} {
+      continue
+    }
+    $leaf swapMaster $size_master
     set offset [expr {[sink_arrival $sram_pin] - $target}]
-    set score [expr {$offset > 0 ? 1000 + $offset : -$offset}]
+    set slew [pin_slew $sram_pin]
+    set score [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > 0 ? 1000 + $offset : -$offset)}]
     if {$best eq "" || $score < [lindex $best 2]} {
-      set best [list $size $offset $score]
+      set best [list $size $offset $score $slew]
     }
   }
   $leaf swapMaster [$database findMaster [lindex $best 0]]
-  puts [format "%s: %s to %s, SRAM at %+.1f ps from its earliest neighbour register, was %+.1f" \
-    [$leaf getName] $master [lindex $best 0] [lindex $best 1] [expr {$before - $target}]]
+  puts [format "%s: %s to %s in a gap of %.2f um, SRAM at %+.1f ps from its earliest neighbour register (was %+.1f), clock pin slew %.1f ps at SS" \
+    [$leaf getName] $master [lindex $best 0] [expr {$gap / 1000.0}] [lindex $best 1] [expr {$before - $target}] [lindex $best 3]]
   if {[lindex $best 0] ne $master} {
     lappend changed $leaf
   }
 }
 
-# Only the resized leaves may move while they are legalized, and the wires of their nets are
+set resized [llength $changed]
+
+# Only the changed cells may move while they are legalized, and the wires of their nets are
 # routed again.
 # Global route follows the edits below incrementally, so it starts before them: nets that repair
 # makes before the start get no guides and stay unrouted.
@@ -110,23 +170,28 @@ $inverter setLocation [expr {$mux_x - [[$inverter getMaster] getWidth]}] $mux_y
 $inverter setDoNotTouch 1
 lappend changed $inverter
 
-# slew on the extracted wires
-# The clock gates' test enables came out of routing at up to 337 ps at FF, over the 320 ps limit,
-# on nets that the estimate had left just under it. repair_design runs again with a margin, on the
-# extracted parasitics, and its new buffers are placed and routed with the resized leaves.
+# hold on the extracted wires
+# The edits above move SRAM clock edges, and the flow's hold repair ran on global-route parasitics.
+# Hold is repaired once more at SS and FF on the routed wires, and the new buffers are placed and
+# routed with the resized leaves. scan_mode keeps its hold false path, as in the tree repair. The
+# lane outputs leave dont_touch stages, and with both corners in one session their forwarded clock
+# mixes the corners' latencies (-70 ps at tx_d2[3] on r04's routed wires); left in, they stopped the
+# repair at its first endpoint. Their windows are judged one corner at a time by the lane window script.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
-repair_design -slew_margin 15
+set_false_path -hold -from [get_ports scan_mode]
+set_false_path -hold -to [get_ports {tx_d* tx_v* tx_lclk*}]
+repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
   if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-puts "eco            slew repair added [expr {[llength [$block getInsts]] - [dict size $before]}] buffers"
+puts "eco            hold repair added [expr {[llength [$block getInsts]] - [dict size $before]}] buffers"
 
 if {[llength $changed]} {
   set unlocked {}
@@ -169,9 +234,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_3_eco.spef
 read_spef -corner slow $flow_dir/5_3_eco.spef
 read_spef -corner fast $flow_dir/5_3_eco.spef
-set summary [format "%-14s leaves resized %d violations %d" eco [llength $changed] $violations]
+set summary [format "%-14s leaves resized %d, cells changed %d, violations %d" eco $resized [llength $changed] $violations]
 puts $summary
 set channel [open $report_dir/summary.txt a]
 puts $channel $summary
 close $channel
+report_check_types -max_slew -max_capacitance -violators
 report_stage eco

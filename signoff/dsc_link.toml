@@ -189,6 +189,13 @@ command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make 
 says = "FAIL lane 2 at SS"
 
 [[fault]]
+name = "drop_lane_clock_arc"
+build = "tests/faults/drop_lane_clock_arc.sh"
+needs = ["views/dsc_link_SS.lib"]
+command = "python3 scripts/liberty_window.py --views views"
+says = "FAIL lane 2 at SS"
+
+[[fault]]
 name = "lane_mode_reset"
 patch = "tests/faults/lane_mode_reset.patch"
 build = "make flow-synth"
