@@ -193,6 +193,71 @@ foreach inst [$block getInsts] {
 }
 puts "eco            hold repair added [expr {[llength [$block getInsts]] - [dict size $before]}] buffers"
 
+# drivers of slow nets
+# repair_design leaves a net that the estimate puts just under the kit's 320 ps slew limit as it
+# is, and on the routed wires of r05 the 64 loads of u_decoder/net10127 saw 321 ps at SS. Each
+# net over 95% of the limit at SS or FF gets its buffer or inverter sized up in place, within
+# the gap of its row, to the smallest size that leaves that margin.
+set slew_target 304
+proc net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach vertex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] {
+      foreach corner {slow fast} {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes_matching $corner] max 0 1])}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+set drive_sizes {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set slow_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] < 3} {
+    continue
+  }
+  set slew [net_slew $net]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  incr slow_nets
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size library]} {
+    puts [format "%s: %.1f ps, driver %s is no buffer or inverter, left as it is" [$net getName] $slew $master]
+    continue
+  }
+  set gap [row_gap $driver]
+  set chosen $master
+  set chosen_slew $slew
+  foreach candidate [lrange [dict get $drive_sizes $family] [expr {[lsearch [dict get $drive_sizes $family] $family$size] + 1}] end] {
+    set candidate_master [$database findMaster ${candidate}_$library]
+    if {$candidate_master eq "NULL" || [$candidate_master getWidth] > $gap} {
+      continue
+    }
+    $driver swapMaster $candidate_master
+    set chosen [$candidate_master getName]
+    set chosen_slew [net_slew $net]
+    if {$chosen_slew <= $slew_target} {
+      break
+    }
+  }
+  $driver swapMaster [$database findMaster $chosen]
+  puts [format "%s: %.1f ps, driver %s %s to %s in a gap of %.2f um, %.1f ps" [$net getName] $slew [$driver getName] $master $chosen [expr {$gap / 1000.0}] $chosen_slew]
+  if {$chosen ne $master} {
+    lappend changed $driver
+  }
+}
+puts "eco            nets over [expr {$slew_target}] ps: $slow_nets"
+
 if {[llength $changed]} {
   set unlocked {}
   foreach inst [$block getInsts] {
