@@ -7,7 +7,7 @@ configured over the register ring on the north edge, and drives the panel PHY
 over four byte lanes with forwarded clocks on the east edge. The PHY PLL's
 keep-out takes the south-east corner. The block is integrated as a black box
 from the views below, and everything that the top level has to respect at the
-block's boundary is given here. Figures are from run r04 unless a table says
+block's boundary is given here. Figures are from run r05 unless a table says
 otherwise.
 
 Views
@@ -160,7 +160,7 @@ serves the PHY's capture, and the 50 ps window stays with the figures below.
 Lane skew
 ~~~~~~~~~
 
-Run r04, final database, with the parasitics that the sign-off command
+Run r05, final database, with the parasitics that the sign-off command
 extracted, one corner in each session (``make lane-skew``). The insertion is
 the late arrival of lane_clk's rising edge at the tx_lclk pin. A change is
 the arrival of tx_d or tx_v at its pin less the arrival of tx_lclk at its pin,
@@ -170,42 +170,48 @@ negative before the edge.
 ====  ======  ==============  =============  ===========
 lane  corner  insertion (ps)  earliest (ps)  latest (ps)
 ====  ======  ==============  =============  ===========
-0     SS      230.4           -11.3          17.9
-1     SS      229.9           -11.0          13.1
-2     SS      230.1           -11.3          12.9
-3     SS      230.1           -11.5          15.1
-0     FF      145.3           -8.4           6.7
-1     FF      144.5           -8.1           4.8
-2     FF      144.8           -8.4           4.7
-3     FF      145.5           -8.5           5.4
+0     SS      230.1           -11.2          18.7
+1     SS      229.8           -11.6          13.0
+2     SS      230.1           -11.3          13.1
+3     SS      230.0           -11.4          14.0
+0     FF      145.2           -8.3           7.0
+1     FF      144.5           -8.3           4.7
+2     FF      144.8           -8.3           4.8
+3     FF      145.5           -8.5           5.0
 ====  ======  ==============  =============  ===========
 
-The four tx_lclk pins lie within 0.5 ps of each other at SS and 1.0 ps at FF,
+The four tx_lclk pins lie within 0.3 ps of each other at SS and 1.0 ps at FF,
 against the limit of 150 ps.
 
-In run r03, the models gave each lane's window as the data arcs less the tx_lclk rising
-arc at the 5 fF pin load. The model's window is narrower than the block's own
-figure by about 10 ps on each side at SS and 6 ps at FF, which is the 5%
-derate on the two branches beyond the lane leaf that the model leaves out.
-Timed at the top level with the generated clocks above and no derate, each
-model gives the same windows within 0.1 ps.
+The timing models give each lane's window as its tx_d and tx_v arcs from
+lane_clk less its tx_lclk arc, at a 5 fF pin load (``make liberty-window``,
+the models of run r05). The table compares them with the lane skew above.
 
-====  ======  ====================  ====================  ====================
-lane  corner  model (ps)            lane skew (ps)        difference (ps)
-====  ======  ====================  ====================  ====================
-0     SS      7.7 to 11.0           -3.2 to 20.4          +10.9, -9.4
-1     SS      4.9 to 19.0           -6.0 to 28.8          +10.9, -9.8
-2     SS      7.5 to 10.2           -3.5 to 19.6          +11.0, -9.4
-3     SS      7.5 to 10.4           -3.3 to 19.8          +10.8, -9.4
-0     TT      5.7 to 6.9            not measured
-1     TT      3.7 to 12.3           not measured
-2     TT      5.5 to 6.5            not measured
-3     TT      5.3 to 6.4            not measured
-0     FF      3.4 to 4.9            -2.7 to 9.9           +6.1, -5.0
-1     FF      1.8 to 8.0            -4.3 to 13.1          +6.1, -5.1
-2     FF      3.2 to 4.5            -2.9 to 9.4           +6.1, -4.9
-3     FF      3.0 to 4.4            -3.1 to 9.3           +6.1, -4.9
-====  ======  ====================  ====================  ====================
+====  ======  ===============  ===============  ===================
+lane  corner  model (ps)       lane skew (ps)   model less lane
+                                                skew (ps)
+====  ======  ===============  ===============  ===================
+0     SS      0.0 to 8.3       -11.2 to 18.7    +11.2, -10.4
+1     SS      -0.2 to 3.0      -11.6 to 13.0    +11.4, -10.0
+2     SS      -0.1 to 3.0      -11.3 to 13.1    +11.2, -10.1
+3     SS      -0.2 to 3.9      -11.4 to 14.0    +11.2, -10.1
+0     TT      -0.4 to 4.2      not measured
+1     TT      -0.4 to 0.7      not measured
+2     TT      -0.4 to 0.8      not measured
+3     TT      -0.6 to 1.2      not measured
+0     FF      -1.9 to 1.6      -8.3 to 7.0      +6.4, -5.4
+1     FF      -1.8 to -0.6     -8.3 to 4.7      +6.5, -5.3
+2     FF      -2.0 to -0.5     -8.3 to 4.8      +6.3, -5.3
+3     FF      -2.1 to -0.3     -8.5 to 5.0      +6.4, -5.3
+====  ======  ===============  ===============  ===================
+
+The model's window is narrower by 10 to 11 ps on each side at SS and 5 to 6.5
+ps at FF, close to 5% of the tx_lclk insertion at each corner. That is the
+early and late derate of the sign-off constraints, which the lane skew
+applies beyond the shared path and the model writer sets aside. No run has
+separated this from other differences, such as the lane_clk input slew that
+the model assumes. The 50 ps window is therefore judged on the lane skew,
+not on the model.
 
 Pin order
 ---------
@@ -213,7 +219,7 @@ Pin order
 The lanes sit on the east edge in the PHY's lane order, lane 0 to the north.
 Each lane's pins are 1.152 um apart with tx_lclk in the middle on M6, and
 tx_rdy at the north end of the group. ``make pin-order`` writes the table
-from the final database. Run r04:
+from the final database. Run r05:
 
 .. list-table:: East-edge pins, north to south
    :header-rows: 1
@@ -491,7 +497,7 @@ from the final database. Run r04:
 
 The other edges hold the AXI, scan, clock and reset pins on the west edge,
 the ring on the north edge, and lane_clk and lane_rst_n on the south edge
-just west of the keep-out. Run r04:
+just west of the keep-out. Run r05:
 
 .. list-table:: Pins of the other edges, along each edge (y on the west edge, x on the north and south edges)
    :header-rows: 1
@@ -660,11 +666,11 @@ VSS     M9     2.28, 23.88, 45.48, 67.08, 88.68, 110.28, 131.88, 153.48
 ======  =====  ==========================================================
 
 The static drop inside the block, with ideal supplies on the M9 straps, was
-1.31% (9.2 mV) at 70.5 mW, the workload's power at TT (run r04, sign-off ir
-and power). The SRAMs count at their stated
+1.30% (9.1 mV, VSS; VDD 1.27%) at 70.4 mW, the workload's power at TT (run
+r05, sign-off ir and power). The SRAMs count at their stated
 powers, so the figure is an estimate. The limit of 2.5% per rail holds for
 the block and the top-level grid together, because their drops add. The top
-level may therefore drop at most 1.19% up to the straps.
+level may therefore drop at most 1.20% up to the straps.
 
 Resets
 ------
@@ -707,7 +713,7 @@ Scan
 Scan is full, in eight chains stitched by location after placement, each
 from scan_in[n] to scan_out[n] on the west edge. A chain passes from one clock
 tree to another only through a DLLx1 lockup latch. The lengths below are from
-a walk of the final netlist of run r03 (``scripts/scan_chains.tcl``).
+a walk of the final netlist of run r05 (``scripts/scan_chains.tcl``).
 
 =====  =========  ===============  ==========
 chain  flops      lockup latches   polarity
@@ -717,7 +723,7 @@ chain  flops      lockup latches   polarity
 2      1,353      2                inverting
 3      1,353      2                inverting
 4      1,353      1                inverting
-5      1,353      1                inverting
+5      1,353      2                inverting
 6      1,353      2                inverting
 7      1,354      2                not inverting
 =====  =========  ===============  ==========

@@ -66,3 +66,14 @@ sits beside this table.
      - 0
      - 0 deck, 0 router
      - r04_closure.rst
+   * - r05
+     - a558242
+     - GDS and full sign-off, from an empty build folder: SIGNOFF PASS
+     - 88,120
+     - 38,323
+     - +12.5 (func, SS)
+     - 0 (func)
+     - func +5.7 ps, shift +10.6 ps at FF
+     - 0
+     - 0 deck, 0 router
+     - r05_closure.rst

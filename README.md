@@ -10,85 +10,92 @@ byte lanes with a forwarded clock. A daisy-chained register ring configures
 it. It is implemented flat in ASAP7, with 12 SRAM macros, for 1.0 GHz on
 core_clk at SS (0.63 V, 100 C).
 
-![final layout, fill hidden](runs/r04_final.png)
+![final layout, fill hidden](runs/r05_final.png)
 
-**Status: not signed off.** Run r04 built the block from an empty build folder
-with the flow of this repository (synthesis to GDS, the ECO stage included)
-and ran `make signoff` on it, with the sign-off configuration of commit
-7e4fec7: 27 checks pass and 3 fail (slack, electrical and faults), each listed in signoff/pending with its figure and cause, and the clock report among the project's own checks fails on one SRAM clock pin. That run started with an empty pending list, so its verdict is SIGNOFF FAIL; the list now holds those four misses. The figures below are from that run (runs/signoff.csv,
-runs/r04_closure.rst). The SRAMs have typical timing views only, so paths
+**Status: signed off, release 1.0.** Run r05 built the block from an empty
+build folder with the flow of this repository (synthesis to GDS, the ECO
+stage included), and `make signoff` on it gave SIGNOFF PASS (30 checks
+passed; frozen, antenna, levels and record not applicable) with an empty
+pending list, and every one of the project's own checks passed. The flow and
+sign-off configuration are those of commit a558242, and
+`signoff run signoff/dsc_link.toml --release` on the same layout gave
+SIGNOFF PASS (31 checks passed, among them the record check, which held
+every measured figure to runs/signoff.csv within its tolerance). Release 1.0
+is commit a558242. The figures below are from that run (runs/signoff.csv,
+runs/r05_closure.rst). The SRAMs have typical timing views only, so paths
 through them, their power and the IR drop rest on estimates.
 
 ## Targets and results
 
-| target | limit | result (r04) | measured by |
+| target | limit | result (r05) | measured by |
 |---|---|---|---|
 | burst throughput | >= 1,980 pixels per 1,000 core cycles | 1,999 | bench workload run |
 | link throughput at 8 bpp | >= 1,200 Mpixel/s | 1,235 | bench workload run |
-| setup, func, SS / TT / FF with OCV | slack >= 0 | +16.3 / +29.1 / +33.3 ps | sign-off slack |
-| hold, func, SS / TT / FF | slack >= 0 | +28.5 / +16.0 / **-3.9 ps** (4 SRAM inputs) | sign-off slack |
-| setup, shift, SS / TT / FF | slack >= 0 | +22.1 / +29.1 / +33.3 ps | sign-off slack |
-| hold, shift, SS / TT / FF | slack >= 0 | +28.5 / +22.1 / **-3.9 ps** (the same 4 SRAM inputs) | sign-off slack |
-| lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -11.5 to +17.9 ps (SS), -8.5 to +6.7 ps (FF), the same in both modes | lane window script |
-| tx_lclk lane-to-lane skew | <= 150 ps | 0.5 ps (SS), 1.0 ps (FF) | clock report |
-| lane_clk insertion to launch flops / tx_lclk pins | <= 350 ps | 153.5 / 230.4 ps at SS | clock report |
-| core_clk skew, insertion | <= 80 ps, <= 350 ps | 57.1 ps (SS), 46.7 ps (FF), 326.4 ps | clock report |
-| fetch_clk skew, insertion | <= 80 ps, <= 350 ps | 32.0 ps (SS), 26.8 ps (FF), 205.6 ps | clock report |
-| clock-pin slew at TT | <= 60 ps | 44.1 ps at register pins (sign-off clocks); **66.5 ps at one SRAM clock pin** (clock report, flow parasitics) | sign-off clocks, clock report |
+| setup, func, SS / TT / FF with OCV | slack >= 0 | +12.5 / +157.4 / +200.4 ps | sign-off slack |
+| hold, func, SS / TT / FF | slack >= 0 | +30.1 / +16.0 / +5.7 ps | sign-off slack |
+| lane outputs, func, setup / hold, SS / TT / FF | slack >= 0 | +21.3 / +28.6 / +33.0 ps, +28.4 / +31.2 / +31.5 ps | sign-off slack |
+| setup, shift, SS / TT / FF | slack >= 0 | +4,232 / +4,363 / +4,435 ps | sign-off slack |
+| hold, shift, SS / TT / FF | slack >= 0 | +48.1 / +26.2 / +10.6 ps | sign-off slack |
+| lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -11.6 to +18.7 ps (SS), -8.5 to +7.0 ps (FF), the same in both modes | lane window script |
+| tx_lclk lane-to-lane skew | <= 150 ps | 0.4 ps (SS), 1.0 ps (FF) | clock report |
+| lane_clk insertion to launch flops / tx_lclk pins | <= 350 ps | 153.3 / 230.1 ps at SS | clock report |
+| core_clk skew, insertion | <= 80 ps, <= 350 ps | 74.8 ps (SS), 54.4 ps (FF), 343.5 ps | clock report |
+| fetch_clk skew, insertion | <= 80 ps, <= 350 ps | 31.8 ps (SS), 26.8 ps (FF), 205.9 ps | clock report |
+| clock-pin slew at TT | <= 60 ps | 43.2 ps at register pins (sign-off clocks); 42.9 ps core_clk, 43.2 fetch_clk, 31.8 lane_clk, 28.4 ring_clk, SRAM pins included (clock report) | sign-off clocks, clock report |
 | SLVT share | <= 25% of cells | 2.9% | floorplan check |
-| static IR drop | <= 2.5% per rail | 1.31% (9.2 mV) at 70.5 mW, an estimate | sign-off ir |
-| slew, capacitance, fanout; a buffer at each port | Liberty's limits | **up to 417 ps on 64 to 84 clock-gate SE pins** (limit 320 ps); every port buffered | sign-off electrical |
-| DRC, LVS, routing | clean | clean: 0 deck markers in the 77 checked windows, 0 router markers, LVS passes | sign-off drc, routing, lvs |
+| static IR drop | <= 2.5% per rail | 1.30% VSS (9.1 mV), 1.27% VDD at 70.4 mW, an estimate | sign-off ir |
+| slew, capacitance, fanout; a buffer at each port | Liberty's limits | 0 pins over, worst slew 304.7 ps (SS) against 320 ps; every port buffered | sign-off electrical |
+| DRC, LVS, routing | clean | 0 deck markers in the 77 checked windows, 0 router markers, LVS passes | sign-off drc, routing, lvs |
 | die area | <= 38,324 um2 | 38,323 um2 (159.84 x 239.76 um) | sign-off goals |
-| size | about 50,000 placed cells, corrected to the build | 88,107 placed (84,353 synthesized) at HISTORY_ENTRIES 8 | sign-off placement |
+| size | about 50,000 placed cells, corrected to the build | 88,120 placed (84,353 synthesized; 76,322 without buffers and ties) at HISTORY_ENTRIES 8 | flow stage report, sign-off size |
 
 ## Closed and open
 
 Closed: the specification with its formats, sizes and the review table,
 the Murphi models of the link framing, the bit-exact reference model and
 its cases, the full RTL (frozen, see the specification's implementation
-section), the self-checking testbench (coverage 98.98% of lines and 98.28% of branches, mutants 96.7% and 100% caught), the formal proof that
-the bit packer never flushes a partial word, the constraints of both modes,
-the flow from synthesis to GDS with the ECO stage, the clock trees, the
+section), the self-checking testbench (coverage 98.98% of lines and 98.28%
+of branches, mutants 96.7% and 100% caught), the formal proof that the bit
+packer never flushes a partial word, the constraints of both modes, the
+flow from synthesis to GDS with the ECO stage, the clock trees, the
 hand-off views (abstract LEF of 55 kB, Liberty per corner with functional
 and shift arcs, SPEF, netlist, GDS, boundary SDCs), and the project's own
 checks: scan shift through all eight chains of the final netlist, the
 four-state reset check, clock skew, insertion and clock-pin slew, the lane
-windows in both modes, and the floorplan, SLVT and pin check. Every miss of
-run r03 (shift hold, gate enable and clock-pin slew, ports without a buffer,
-M4 spacing at the SRAM pins, the router's markers at stacked SRAMs) is
-closed at its cause (runs/r04_closure.rst), and the fixes brought the
-three misses above.
+windows in both modes, the lane windows of the timing models, and the
+floorplan, SLVT and pin check. The misses of r03 were closed in r04
+(runs/r04_closure.rst), and the last ones of r04 (test-enable slew, hold
+at FF on SRAM inputs, one SRAM clock-pin slew) in r05 (runs/r05_closure.rst).
 
 Open:
 
-- Slew of up to 417 ps against 320 ps on 64 to 84 test-enable (SE) pins of
-  the split slice clock gates. The scan_mode net into about 200 gate copies
-  met the limit on the placement estimate only, and the ECO stage's
-  repair_design ran on wire-load models and made it worse. The SE nets need
-  a placed tree of their own, as the gate enables got.
-- Hold at FF of -3.9 ps on 4 SRAM data inputs of slice 0's red line SRAM,
-  after the ECO stage routed again. The ECO stage repairs no hold.
-- Clock-pin slew of 66.5 ps at TT on one SRAM clock pin (the clock report;
-  sign-off's clocks check reads register pins and passed at 44.1 ps). The
-  ECO stage sizes SRAM clock leaves for arrival only. The clock report's
-  planted fault cannot be told apart while the clean layout fails.
-- Release 1.0 is not declared: `signoff run --release` was started once and
-  stopped unfinished, and the design is not signed off.
-- Size: 84,353 synthesized and 88,107 placed cells with HISTORY_ENTRIES at
+- core_clk has 5.2 ps of skew and 6.5 ps of insertion left at SS (74.8 and
+  343.5 ps against 80 and 350). The SRAM clock leaves are sized only where
+  their row has room, and most had none, so several SRAMs are clocked 22 to
+  39 ps after their earliest neighbour register and are the latest core_clk
+  sinks.
+- Size: 84,353 synthesized and 88,120 placed cells with HISTORY_ENTRIES at
   8, the bottom of its range. The planned 50,000 cells were an estimate,
   and the specification gives the size of each unit with its reason.
-- Hold buffers: 6,692 (6,520 after the clock trees and 172 in the shift hold stage) of the placed cells. The scan chains are stitched
-  before the clock trees exist, and hops between flops on different clock
-  leaves take most of the scan-hop buffers. Stitching by clock leaf after the
-  tree would remove them.
+- Hold buffers: 6,692 (6,520 after the clock trees and 172 in the shift hold
+  stage) of the placed cells. The scan chains are stitched before the clock
+  trees exist, and hops between flops on different clock leaves take most
+  of the scan-hop buffers. Stitching by clock leaf after the tree would
+  remove them.
 - The flow SDC bounds scan hops between fetch_clk, lane_clk and ring_clk for
   the pairs that the current stitch joins; a different stitch needs the list
   changed. The flow reports a lane_clk lockup-latch hop about 250 ps over
   the flow's own tighter bound, which the func SDC meets.
+- The timing models give each lane a window 10 to 11 ps narrower on each
+  side at SS (5 to 6.5 ps at FF) than the block's own lane skew, close to the
+  5% derate that the model writer sets aside; the 50 ps window is judged on
+  the lane skew (doc/integration.rst).
 - The abstract LEF has not been tried in a top-level router, and each
   timing model carries late arcs only, so hold at the integrating level is
   checked with the FF model.
+- The DRC deck ran on 77 of the die's 384 windows, by sign-off's own rule.
+- The fence clean-up loop after legalization is repeated in the clock tree
+  repair, the shift hold stage and global routing.
 
 ## Use
 
@@ -99,6 +106,7 @@ Open:
 | `make views` | the hand-off views into build/flow/views: GDS, netlist, abstract LEF, Liberty and SPEF per corner, boundary SDCs of both modes |
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make lane-skew`, `make pin-order` | per-lane and lane-to-lane skew at SS and FF, and the pin order of every edge (CLOCK_DB, SPEF_SS, SPEF_FF, PIN_DB) |
+| `make liberty-window` | each lane's window as the built timing models give it, at a 5 fF load |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the Murphi models of the link (installs rumur if missing; outside CI) |
 | `make formal` | the bit packer's partial-word proof and its failing counterpart (outside CI) |
