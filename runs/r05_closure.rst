@@ -179,5 +179,6 @@ minutes:
    SIGNOFF PASS dsc_link: 31 passed; not applicable: frozen, antenna, levels
 
 The record check held each measured figure to runs/signoff.csv within its
-tolerance. Release 1.0 is commit a558242. Not run: the DRC deck on the 307 windows
+tolerance. Release 1.0 is commit 270705a, which adds the recorded figures and
+this record to a558242. Not run: the DRC deck on the 307 windows
 that sign-off did not draw, and any top-level use of the views.

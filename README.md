@@ -21,7 +21,8 @@ sign-off configuration are those of commit a558242, and
 `signoff run signoff/dsc_link.toml --release` on the same layout gave
 SIGNOFF PASS (31 checks passed, among them the record check, which held
 every measured figure to runs/signoff.csv within its tolerance). Release 1.0
-is commit a558242. The figures below are from that run (runs/signoff.csv,
+is commit 270705a: the files of a558242 with the figures that the run
+recorded and its documents. The figures below are from that run (runs/signoff.csv,
 runs/r05_closure.rst). The SRAMs have typical timing views only, so paths
 through them, their power and the IR drop rest on estimates.
 
