@@ -109,7 +109,11 @@ marker (27 minutes). A first ECO without the driver sizing gave the layout
 that showed u_decoder/net10127 in a preview of sign-off's slack,
 electrical and clocks checks (the only other item that failed there was
 the then stale pending row for hold at FF); the ECO, fill and final stages
-were then run again from the same routed database.
+were then run again from the same routed database. The stages are
+repeatable at a fixed thread count: r04 and r05 gave byte-identical
+databases from synthesis through the clock tree (1_synth.v, 3_place.odb and
+4_2_clock_tree.odb compared by md5sum), so the second ECO on r05's routed
+database stands for what a single pass from an empty folder gives.
 
 ``make views`` and ``make views-commit`` rebuilt the views (commit a558242),
 and ``make signoff SIGNOFF_ARGS=--record`` ran on that layout with an empty

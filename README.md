@@ -14,7 +14,9 @@ core_clk at SS (0.63 V, 100 C).
 
 **Status: signed off, release 1.0.** Run r05 built the block from an empty
 build folder with the flow of this repository (synthesis to GDS, the ECO
-stage included), and `make signoff` on it gave SIGNOFF PASS (30 checks
+stage included; the ECO, fill and final stages ran a second time after a
+change to the ECO stage, on the same routed database), and `make signoff`
+on it gave SIGNOFF PASS (30 checks
 passed; frozen, antenna, levels and record not applicable) with an empty
 pending list, and every one of the project's own checks passed. The flow and
 sign-off configuration are those of commit a558242, and
