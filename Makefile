@@ -67,12 +67,14 @@ signoff: $(FLOW_DIR)/6_final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory views > $(FLOW_DIR)/logs/views.log 2>&1 || { echo "views failed, see $(FLOW_DIR)/logs/views.log"; status=1; }; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	HOP_SDC=$(FLOW_DIR)/4_2_scan_leaves.sdc $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-window CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory lane-skew CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory liberty-window || status=1; \
 	$(MAKE) --no-print-directory pin-order PIN_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory hold-classes HOLD_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory sram-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "make signoff: own checks and sign-off $$([ $$status = 0 ] && echo passed || echo failed)"; \

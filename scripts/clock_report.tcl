@@ -106,6 +106,8 @@ set limits {
   lane_clk_forwarded_insertion {SS}    350
   tx_lclk_lane_skew            {SS FF} 150
 }
+# release 1.1 holds core_clk tighter than the specification, SRAM clock pins counted
+lappend limits core_clk_insertion {SS} 320 core_clk_skew {SS} 60
 
 # Clock pin slew is held to 60 ps at TT. A max transition that the constraints set on clock paths
 # (or on the whole design) holds at every corner.

@@ -209,3 +209,17 @@ build = "tests/faults/cut_scan_chain.sh"
 needs = ["build/flow/6_final.v"]
 command = "scripts/scan_shift.sh --netlist build/flow/6_final.v --build build/scan_shift"
 says = "FAIL chain"
+
+[[fault]]
+name = "hold_output_cut"
+build = "HOLD_DB=build/flow/6_final.odb openroad -no_init -exit tests/faults/hold_output_cut.tcl"
+needs = ["build/flow/6_final.odb"]
+command = "make hold-classes HOLD_DB=build/flow/6_final.odb"
+says = "has no output net"
+
+[[fault]]
+name = "slow_sram_leaf"
+build = "CLOCK_DB=build/flow/6_final.odb openroad -no_init -exit tests/faults/slow_sram_leaf.tcl"
+needs = ["build/flow/6_final.odb", "build/flow/5_3_eco.spef"]
+command = "SPEF_SS=build/flow/5_3_eco.spef SPEF_FF=build/flow/5_3_eco.spef make sram-clock CLOCK_DB=build/flow/6_final.odb"
+says = "FAIL u_slice0/u_rate_buffer/u_ram clock pin arrives"
