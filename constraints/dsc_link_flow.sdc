@@ -147,32 +147,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 # core_clk and ring_clk are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# fetch_clk, lane_clk and ring_clk share no functional path. Scan chains hop between their trees
-# through lockup latches, and such a hop is read only in shift mode, on scan_clk. Each pair is bounded
-# like the other crossings, to the shorter period.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fetch_clk] -to [get_clocks lane_clk]
-# fetch_clk and lane_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks fetch_clk] -to [get_clocks lane_clk]
-# scan hops from lane_clk to fetch_clk, bounded like the reverse direction
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks fetch_clk]
-# lane_clk and fetch_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks fetch_clk]
-# scan hops from fetch_clk to ring_clk, bounded to one fetch_clk period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fetch_clk] -to [get_clocks ring_clk]
-# fetch_clk and ring_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks fetch_clk] -to [get_clocks ring_clk]
-# scan hops from ring_clk to fetch_clk, bounded to one fetch_clk period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fetch_clk]
-# ring_clk and fetch_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fetch_clk]
-# scan hops from lane_clk to ring_clk, bounded to one lane_clk period
-set_max_delay 3200 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks ring_clk]
-# lane_clk and ring_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks ring_clk]
-# scan hops from ring_clk to lane_clk, bounded to one lane_clk period
-set_max_delay 3200 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks lane_clk]
-# ring_clk and lane_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks lane_clk]
+# fetch_clk, lane_clk and ring_clk share no functional path. Each scan stage writes a bound for
+# every lockup latch hop of its own stitch, in a constraint file beside its database.
 
 # resets, asynchronous at the pins
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

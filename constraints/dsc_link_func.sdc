@@ -157,17 +157,14 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n changes at any time, so it has no hold relation
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# fetch_clk, lane_clk and ring_clk share no functional path. Scan chains hop from lane_clk to
-# fetch_clk and back, and from ring_clk to fetch_clk, through lockup latches, and such a hop is read
-# only in shift mode, on scan_clk. A lockup latch launches on its clock's falling edge, so each pair
-# is bounded to one period of the launching clock.
+# fetch_clk, lane_clk and ring_clk share no functional path. The chains run through the domains in
+# one order, core, ring, fetch and lane, so they hop from ring_clk to fetch_clk and from fetch_clk to
+# lane_clk through lockup latches, and such a hop is read only in shift mode, on scan_clk. A lockup
+# latch launches on its clock's falling edge, so each pair is bounded to one period of the
+# launching clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fetch_clk] -to [get_clocks lane_clk]
 # fetch_clk and lane_clk are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks fetch_clk] -to [get_clocks lane_clk]
-# scan hops from lane_clk to fetch_clk, bounded to one lane_clk period
-set_max_delay 3200 -ignore_clock_latency -from [get_clocks lane_clk] -to [get_clocks fetch_clk]
-# lane_clk and fetch_clk are asynchronous, so a hold check between them has no meaning
-set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks fetch_clk]
 # scan hops from ring_clk to fetch_clk, bounded to one ring_clk period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks fetch_clk]
 # ring_clk and fetch_clk are asynchronous, so a hold check between them has no meaning

@@ -4,6 +4,7 @@ source flow/libraries.tcl
 
 read_db $flow_dir/4_1_lane_tree.odb
 read_sdc $sdc_file
+read_sdc $flow_dir/3_2_scan_stitch.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -16,21 +17,19 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc distance {first second} {
-  lassign [centre $first] x1 y1
-  lassign [centre $second] x2 y2
-  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
-}
-
-# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the flops.
-# Their clock pins come off now and get a leaf each on the register tree once it is built.
+# The tree builder would put the SRAM leaves on a tree of their own, clocked apart from the flops.
+# They come off the clock now and are hung from the register tree once it is built.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend srams [list $inst [$iterm getNet]]
-    $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set leaf [$block findInst [$inst getName]_clock_leaf]
+  if {$leaf eq "NULL"} {
+    error "no clock leaf beside [$inst getName]"
+  }
+  [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]] disconnect
+  lappend srams $inst
 }
 
 # Slice clock gates at leaf level: each gate is copied once for every cluster of about 12 of its
@@ -51,7 +50,6 @@ proc split_sinks {sinks size} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
 }
 
-set gate_leaves {}
 foreach gate [$block getInsts] {
   if {![string match {u_slice[0-9]/u_gate*/u_icg} [$gate getName]]} {
     continue
@@ -60,7 +58,6 @@ foreach gate [$block getInsts] {
   set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set clusters [split_sinks $sinks $gate_cluster]
   $gate swapMaster $gate_master
-  dict lappend gate_leaves [$gate getName] $gate
   set count 0
   foreach cluster [lrange $clusters 1 end] {
     incr count
@@ -79,7 +76,6 @@ foreach gate [$block getInsts] {
     set ys [lmap iterm $cluster {lindex [centre [$iterm getInst]] 1}]
     $copy setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
     $copy setPlacementStatus PLACED
-    dict lappend gate_leaves [$gate getName] $copy
   }
   set xs [lmap iterm [lindex $clusters 0] {lindex [centre [$iterm getInst]] 0}]
   set ys [lmap iterm [lindex $clusters 0] {lindex [centre [$iterm getInst]] 1}]
@@ -150,6 +146,27 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL
   -clk_nets [lmap net $tree_nets {$net getName}]
 
 set_propagated_clock [all_clocks]
+
+# The builder puts the core_clk registers on a tree of their own below one extra buffer beside the
+# root, while the slice gates hang from the root's other tree. That buffer made every ungated
+# register 24 ps later than the gated ones at SS in r05 (core_clk skew 58 ps over the registers,
+# 327 ps of insertion), so it is taken out and its tree hangs from the root net.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  puts "[$inst getName]: taken out, [$output_net getName] joins [$input_net getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
 
 proc leaves_below {net} {
   set leaves {}
@@ -261,90 +278,202 @@ while {1} {
 }
 puts "leaf clusters cut: $leaves_cut"
 
-# SRAM leaves: a copy of the nearest register leaf (buffer or gate), fed from the same net and placed
-# at the SRAM's clock pin, sized so that the SRAM is clocked with that leaf's registers
-proc sink_arrival {pin} {
-  sta::worst_slack_cmd max
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \S+ (core_clk|fetch_clk) \^} [$path tag]]} {
-      lappend found [$path arrival]
+# SRAM leaves
+# Each SRAM is clocked through the leaf cell that holds its site beside the clock pin since the grid
+# stage, hung from a parent net of the register leaves that launch into its inputs. The SRAM holds
+# its inputs for 50 ps after its clock, so the leaf must bring the clock pin no later than the
+# earliest launching register at FF, where hold is repaired. The parents tried are the one feeding
+# most launching registers, those of the three earliest, and the two nets above the earliest's.
+# Of the parents on which the largest leaf meets the earliest register, the one with most launching
+# registers wins, and the leaf takes the smallest size that still meets it. On the majority parent
+# alone, 10 of the 12 SRAMs of the first trial stayed 2 to 10 ps late, and the gated ones stayed 2 to
+# 4 ps late on the parents of the earliest registers, whose gate copies drive ten flops against the
+# SRAM's 25 fF pin.
+foreach sram $srams {
+  set leaf [$block findInst [$sram getName]_clock_leaf]
+  set registers [launching_registers $sram]
+  if {![llength $registers]} {
+    error "no register launches into [$sram getName]"
+  }
+  set parents {}
+  set arrivals {}
+  foreach pin $registers {
+    set register_leaf [[[sta::sta_to_db_net [$pin net]] getFirstOutput] getInst]
+    set input [expr {[string match ICG* [[$register_leaf getMaster] getName]] ? "CLK" : "A"}]
+    set parent [[[$register_leaf findITerm $input] getNet] getName]
+    dict incr parents $parent
+    lappend arrivals [list [clock_arrival_at $pin fast] $parent]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set target [lindex $arrivals 0 0]
+  set candidates [list [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]]
+  foreach arrival [lrange $arrivals 0 2] {
+    if {[lindex $arrival 1] ni $candidates} {
+      lappend candidates [lindex $arrival 1]
     }
   }
-  $paths finish
-  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
-}
-
-set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
-set sram_leaves {}
-foreach entry $srams {
-  lassign $entry sram original
-  set driver [[$original getFirstOutput] getInst]
-  if {[string match ICG* [[$driver getMaster] getName]]} {
-    set candidates [dict get $gate_leaves [$driver getName]]
-    set sizes $gate_sizes
-  } else {
-    set candidates [leaves_below $original]
-    set sizes $buffer_sizes
+  set above [$block findNet [lindex $arrivals 0 1]]
+  for {set level 0} {$level < 2} {incr level} {
+    set input [[[$above getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set above [$input getNet]
+    lappend candidates [$above getName]
   }
-  set nearest [lindex [lsort -real -index 0 [lmap leaf $candidates {list [distance $leaf $sram] $leaf}]] 0 1]
-  set output_pin [expr {[string match ICG* [[$nearest getMaster] getName]] ? "GCLK" : "Y"}]
-  set leaf [odb::dbInst_create $block [$nearest getMaster] [$sram getName]_clock_leaf]
-  set leaf_net [odb::dbNet_create $block [$sram getName]_clock]
-  $leaf_net setSigType CLOCK
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$leaf findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+
+  set family [expr {[string match ICG* [[$leaf getMaster] getName]] ? "ICG" : "BUF"}]
+  set input_pin [expr {$family eq "ICG" ? "CLK" : "A"}]
+
+  # A leaf west of its SRAM keeps its east edge against the end cap as its width changes.
+  set sram_pin [get_pins [$sram getName]/clk]
+  set west [expr {[[$leaf getBBox] xMax] <= [[$sram getBBox] xMin]}]
+  set east_edge [[$leaf getBBox] xMax]
+  set largest [lindex [dict get $sram_leaf_sizes $family] end]
+  set best {}
+  foreach parent $candidates {
+    set on_parent [expr {[dict exists $parents $parent] ? [dict get $parents $parent] : 0}]
+    [$leaf findITerm $input_pin] disconnect
+    [$leaf findITerm $input_pin] connect [$block findNet $parent]
+    $leaf swapMaster [$database findMaster $largest]
+    estimate_parasitics -placement
+    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
+    set score [expr {$offset > 0 ? 100000 + $offset : -$on_parent}]
+    if {$best eq "" || $score < [lindex $best 2]} {
+      set best [list $parent $offset $score $on_parent]
     }
   }
-  [$leaf findITerm $output_pin] connect $leaf_net
-  [$sram findITerm clk] connect $leaf_net
-  set clock_pin [[$sram findITerm clk] getBBox]
-  set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
-  set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
-  set sram_box [$sram getBBox]
-  set leaf_x [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - [dbu 2.5] : [$sram_box xMax] + [dbu 1.0]}]
-  $leaf setLocation $leaf_x $pin_y
-  $leaf setPlacementStatus PLACED
-  lappend sram_leaves [list $sram $leaf $nearest $output_pin $sizes]
-}
+  lassign $best parent offset score on_parent
+  [$leaf findITerm $input_pin] disconnect
+  [$leaf findITerm $input_pin] connect [$block findNet $parent]
+  estimate_parasitics -placement
 
-# the masters are swapped on fixed wires, so the parasitics are estimated once
+  # the smallest size that still meets the earliest register, so that the SRAM is not clocked
+  # earlier than it must be
+  foreach size [dict get $sram_leaf_sizes $family] {
+    $leaf swapMaster [$database findMaster $size]
+    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
+    if {$offset <= 0} {
+      break
+    }
+  }
+  if {$west} {
+    lassign [$leaf getLocation] x y
+    $leaf setPlacementStatus PLACED
+    $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] $y
+    $leaf setPlacementStatus FIRM
+  }
+  puts [format "%s: leaf %s on %s with %d of its %d launching registers, %+.1f ps from the earliest of them at FF" \
+    [$sram getName] $size $parent $on_parent [llength $registers] $offset]
+}
 estimate_parasitics -placement
-foreach entry $sram_leaves {
-  lassign $entry sram leaf nearest output_pin sizes
-  set registers {}
-  foreach iterm [[[$nearest findITerm $output_pin] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      set arrival [sink_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-      if {$arrival ne ""} {
-        lappend registers $arrival
+join_fences
+global_connect
+
+# scan_clk into the smaller trees
+# In shift every tree runs on scan_clk, and SDFHx1 times its D pin whatever scan_en selects, so each
+# functional crossing into core_clk is timed from the fetch_clk, ring_clk or lane_clk tree to the
+# core_clk tree. Those trees are 80 ps shorter at FF, and r05 held these paths with about 800 hold
+# buffers. scan_clk reaches their clock muxes through delay cells instead, added one at a time
+# until each tree's mean scan_clk arrival at FF is no earlier than the core_clk tree's.
+proc tree_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[regexp {^u_(\w+)_clock_mux/} [$cell getName] -> domain]} {
+      return $domain
+    }
+    set input [$cell findITerm [expr {[[$cell getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc scan_clock_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    sta::worst_slack_cmd max
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ scan_clk \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend found [expr {[$path arrival] * 1e12}]
       }
     }
+    $paths finish
+    if {![llength $found]} {
+      error "no scan_clk arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$found]}]
   }
-  # matched to the earliest register of its leaf, because an SRAM clocked later than its registers
-  # became the latest sink of core_clk and set its insertion delay
-  set target [tcl::mathfunc::min {*}$registers]
-  set best {}
-  foreach size $sizes {
-    $leaf swapMaster [$database findMaster $size]
-    set offset [expr {[sink_arrival [get_pins [$sram getName]/clk]] - $target}]
-    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
-      set best [list $size $offset]
+  return [expr {$total / [llength $pins]}]
+}
+
+# every tenth register of each tree
+set tree_registers {}
+set count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [incr count] % 10} {
+    continue
+  }
+  set domain [tree_domain $inst]
+  if {$domain eq ""} {
+    error "[$inst getName]: no clock mux behind its clock pin"
+  }
+  dict lappend tree_registers $domain [get_pins [$inst getName]/CLK]
+}
+set delay_master [$database findMaster HB4xp67_ASAP7_75t_R]
+estimate_parasitics -placement
+set core_arrival [scan_clock_arrival [dict get $tree_registers core] fast]
+foreach domain {fetch ring lane} {
+  set mux [$block findInst u_${domain}_clock_mux/u_mux]
+  set mux_input NULL
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] eq $scan_root_net} {
+      set mux_input $iterm
     }
   }
-  $leaf swapMaster [$database findMaster [lindex $best 0]]
-  puts [format "%s: leaf %s beside %s, %.1f ps from its earliest register" [$sram getName] [lindex $best 0] [$nearest getName] [expr {[lindex $best 1] * 1e12}]]
+  if {$mux_input eq "NULL"} {
+    error "u_${domain}_clock_mux/u_mux is not on [$scan_root_net getName]"
+  }
+  set held [$mux isDoNotTouch]
+  $mux setDoNotTouch 0
+  set arrival [scan_clock_arrival [dict get $tree_registers $domain] fast]
+  set before $arrival
+  set cells 0
+  while {$arrival < $core_arrival && $cells < 12} {
+    set delay [odb::dbInst_create $block $delay_master scan_clock_delay_${domain}_$cells]
+    set delay_net [odb::dbNet_create $block scan_clock_delay_${domain}_${cells}_out]
+    $delay_net setSigType CLOCK
+    set feed [$mux_input getNet]
+    $mux_input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $mux_input connect $delay_net
+    lassign [$mux getLocation] mux_x mux_y
+    $delay setLocation [expr {$mux_x - [dbu 1.0] * ($cells + 1)}] $mux_y
+    $delay setPlacementStatus PLACED
+    incr cells
+    estimate_parasitics -placement
+    set arrival [scan_clock_arrival [dict get $tree_registers $domain] fast]
+  }
+  $mux setDoNotTouch $held
+  puts [format "%s tree: scan_clk at %.1f ps at FF against core_clk tree's %.1f, %d delay cells, was %.1f" $domain $arrival $core_arrival $cells $before]
 }
-join_fences
 global_connect
 
 # The timing repair after this stage sees the port budgets against the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/3_2_scan_stitch.sdc
 
 # Clock buffers and the gate copies join the fence that they land in; the fences are lifted while
 # legalizing, because the legalizer searches the whole core for a buffer that a fence shuts out.

@@ -2,9 +2,10 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/libraries.tcl
 
-read_db $flow_dir/4_2_clock_tree.odb
+read_db $flow_dir/4_2_scan_leaves.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [concat $dont_use_cells $slvt_cells]
@@ -198,38 +199,23 @@ dict for {name pins} $test_nets {
 puts "test enable buffers taken off: [llength $test_buffers], tree buffers: [llength $test_tree]"
 estimate_parasitics -placement
 
-# Setup and hold at SS and FF together, with the port budgets against the built trees. The hold
-# margin covers the spread between this estimate and extracted wires. The lane stages and their
-# pins are dont_touch, and their window is judged by the lane window script one corner at a time.
+# Setup and hold at SS and FF together, with the port budgets against the built trees. The lane
+# stages and their pins are dont_touch, and their window is judged by the lane window script one corner at a time.
 repair_timing -setup -repair_tns 100
 # scan_mode changes only while the clocks are stopped and is constant in both sign-off modes, so it
 # has no hold relation. Timed from the ideal scan_clk edge, every path from it would miss hold by
 # about the tree's insertion delay, and its hold buffers landed on the core reset trunk that the
 # reset synchronizer shares with scan_mode (-87 ps of core_clk setup in a first r04 attempt).
 set_false_path -hold -from [get_ports scan_mode]
-repair_timing -hold -hold_margin 20
+# The margin covers the placement estimate's optimism against the extracted wires: on r05's routed
+# netlist at FF, 95% of the endpoints within 30 ps of a hold miss read at most 8.4 ps better on this
+# estimate (make hold-estimate). The repair after global routing takes the rest.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 8
 join_fences
 legalize_in_fences
 
-# About 20 of the 7,000 hold buffers stay pushed out of a full fence after every legalization
-# round. They leave the fence where they stand, a site or two from its edge.
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  set group [$block findGroup [$region getName]]
-  foreach inst [$group getInsts] {
-    set box [$inst getBBox]
-    set inside 0
-    foreach boundary $boxes {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      $group removeInst $inst
-      puts "[$inst getName] leaves fence [$region getName]"
-    }
-  }
-}
+leave_full_fences
 optimize_mirroring
 check_placement -verbose
 

@@ -4,6 +4,7 @@ source flow/libraries.tcl
 
 read_db $flow_dir/3_2_scan_stitch.odb
 read_sdc $sdc_file
+read_sdc $flow_dir/3_2_scan_stitch.sdc
 source $platform_dir/setRC.tcl
 
 # A buffer that timing-driven placement added for a fenced unit is no member of the fence, so the

@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_db $flow_dir/5_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 

@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_db $flow_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $flow_dir/5_2_detail_route.spef
 read_spef -corner fast $flow_dir/5_2_detail_route.spef
@@ -12,29 +13,9 @@ read_spef -corner fast $flow_dir/5_2_detail_route.spef
 set block [ord::get_db_block]
 set database [ord::get_db]
 
-# latest rising arrival of core_clk at a clock pin, at SS, in ps
-proc sink_arrival {pin} {
-  sta::worst_slack_cmd max
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow \S+ core_clk \^} [$path tag]]} {
-      lappend found [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
-  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
-}
-
 # SRAM clock leaves
-# Each SRAM leaf was sized on placement estimates and came out up to 25 ps after the registers of
-# its neighbour leaves, which made the SRAMs the latest core_clk sinks. On the routed wires it is
-# resized to the size that clocks its SRAM closest to, and not after, the earliest of those registers.
-set families {
-  BUF {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-  ICG {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-}
+# Each SRAM leaf was sized on placement estimates. On the routed wires it is resized so that its SRAM
+# is clocked closest to, and not after, the earliest register launching into its inputs at FF.
 # Legalization moves no other cell, so a leaf takes only the sizes that fit in the gap of its row:
 # in r04 an ICGx8DC found no room in the channel beside its SRAM, landed 25 um away, and its wire
 # gave the SRAM clock pin 66.5 ps of slew at TT and a hold miss at the SRAM inputs.
@@ -94,46 +75,22 @@ foreach leaf [$block getInsts] {
   }
   set master [[$leaf getMaster] getName]
   set family [expr {[string match ICG* $master] ? "ICG" : "BUF"}]
-  set input_pin [expr {$family eq "ICG" ? "CLK" : "A"}]
-  set output_pin [expr {$family eq "ICG" ? "GCLK" : "Y"}]
-  set parent [[$leaf findITerm $input_pin] getNet]
-  set sram_pin [get_pins [string map {_clock_leaf {}} [$leaf getName]]/clk]
-
-  set registers {}
-  foreach iterm [$parent getITerms] {
-    set sibling [$iterm getInst]
-    if {$sibling eq $leaf || ![$iterm isInputSignal] || [string match *_ram_clock_leaf [$sibling getName]]} {
-      continue
-    }
-    set sibling_output [$sibling findITerm $output_pin]
-    if {$sibling_output eq "NULL" || [$sibling_output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$sibling_output getNet] getITerms] {
-      if {[$load isInputSignal] && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
-        set arrival [sink_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-        if {$arrival ne ""} {
-          lappend registers $arrival
-        }
-      }
-    }
-  }
-  if {![llength $registers]} {
-    puts "[$leaf getName]: no registers beside it, left as $master"
-    continue
-  }
-  set target [tcl::mathfunc::min {*}$registers]
-  set before [sink_arrival $sram_pin]
+  set sram [$block findInst [string map {_clock_leaf {}} [$leaf getName]]]
+  set sram_pin [get_pins [$sram getName]/clk]
+  set target [tcl::mathfunc::min {*}[lmap pin [launching_registers $sram] {clock_arrival_at $pin fast}]]
+  set before [clock_arrival_at $sram_pin fast]
 
   set gap [row_gap $leaf]
+  set west [expr {[[$leaf getBBox] xMax] <= [[$sram getBBox] xMin]}]
+  set east_edge [[$leaf getBBox] xMax]
   set best {}
-  foreach size [dict get $families $family] {
+  foreach size [dict get $sram_leaf_sizes $family] {
     set size_master [$database findMaster $size]
     if {[$size_master getWidth] > $gap} {
       continue
     }
     $leaf swapMaster $size_master
-    set offset [expr {[sink_arrival $sram_pin] - $target}]
+    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
     set slew [pin_slew $sram_pin]
     set score [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > 0 ? 1000 + $offset : -$offset)}]
     if {$best eq "" || $score < [lindex $best 2]} {
@@ -141,7 +98,13 @@ foreach leaf [$block getInsts] {
     }
   }
   $leaf swapMaster [$database findMaster [lindex $best 0]]
-  puts [format "%s: %s to %s in a gap of %.2f um, SRAM at %+.1f ps from its earliest neighbour register (was %+.1f), clock pin slew %.1f ps at SS" \
+  if {$west} {
+    lassign [$leaf getLocation] x y
+    $leaf setPlacementStatus PLACED
+    $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] $y
+    $leaf setPlacementStatus FIRM
+  }
+  puts [format "%s: %s to %s in a gap of %.2f um, SRAM at %+.1f ps from its earliest launching register at FF (was %+.1f), clock pin slew %.1f ps at SS" \
     [$leaf getName] $master [lindex $best 0] [expr {$gap / 1000.0}] [lindex $best 1] [expr {$before - $target}] [lindex $best 3]]
   if {[lindex $best 0] ne $master} {
     lappend changed $leaf
@@ -185,6 +148,7 @@ source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use_cells $slvt_cells]
 set_false_path -hold -from [get_ports scan_mode]
 set_false_path -hold -to [get_ports {tx_d* tx_v* tx_lclk*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
   if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {

@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 
 # Plain fillers only: the decap cells draw M1 inside the cell, which can break spacing to wires
 # that the router has already placed beside an empty site. Each flavour brings its own, because a

@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_db $flow_dir/6_1_fill.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 
 # Cells made dont_touch before they were connected (the gate enable buffers) would be skipped, so
 # they are released for the connection.

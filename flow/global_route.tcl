@@ -5,6 +5,7 @@ source flow/libraries.tcl
 read_db $flow_dir/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+read_sdc $flow_dir/4_2_scan_leaves.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [concat $dont_use_cells $slvt_cells]
@@ -74,31 +75,17 @@ repair_timing -setup -repair_tns 100
 # about the tree's insertion delay, and its hold buffers landed on the core reset trunk that the
 # reset synchronizer shares with scan_mode (-87 ps of core_clk setup in a first r04 attempt).
 set_false_path -hold -from [get_ports scan_mode]
-repair_timing -hold -hold_margin 5
+# Margin as in the tree repair: 95% of the endpoints within 30 ps read at most 3.3 ps better on the
+# global-route estimate than on r05's extracted wires at FF. The ECO repairs the rest on extraction.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 3
 join_fences
 global_route -start_incremental
 
 # The legalizer's own fence mode reordered the fences here (HPWL +12%, cells moved up to 52 um,
 # core_clk from 0 to -425 ps), so the fences are lifted as in the earlier stages.
 legalize_in_fences
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  set group [$block findGroup [$region getName]]
-  foreach inst [$group getInsts] {
-    set box [$inst getBBox]
-    set inside 0
-    foreach boundary $boxes {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      $group removeInst $inst
-      puts "[$inst getName] leaves fence [$region getName]"
-    }
-  }
-}
+leave_full_fences
 optimize_mirroring
 check_placement -verbose
 file delete $congestion_report

@@ -10,6 +10,72 @@ source $platform_dir/setRC.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# SRAM clock leaf sites
+# Each SRAM clock pin gets its leaf in the first site past the end cap of the row beside the pin,
+# at the largest size that the clock tree stage may choose, so that no placement can take the site
+# and no legalization can move the leaf away. A gated SRAM gets a copy of its clock gate as leaf,
+# the others a buffer. The clock tree stage hangs the leaf from the tree and sizes it.
+set block [ord::get_db_block]
+set database [ord::get_db]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set clock_net [[$sram findITerm clk] getNet]
+  set gated [string match ICG* [[[[$clock_net getFirstOutput] getInst] getMaster] getName]]
+  set master [$database findMaster [lindex [dict get $sram_leaf_sizes [expr {$gated ? "ICG" : "BUF"}]] end]]
+  set pin [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [$sram getBBox]
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
+
+  # the row beside the pin edge, and its end cap next to the SRAM
+  set row NULL
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[$row_box yMin] > $pin_y || [$row_box yMax] <= $pin_y} {
+      continue
+    }
+    if {$east && [$row_box xMin] >= [$box xMax] && ($row eq "NULL" || [$row_box xMin] < [[$row getBBox] xMin])} {
+      set row $candidate
+    }
+    if {!$east && [$row_box xMax] <= [$box xMin] && ($row eq "NULL" || [$row_box xMax] > [[$row getBBox] xMax])} {
+      set row $candidate
+    }
+  }
+  if {$row eq "NULL"} {
+    error "no row beside the clock pin of [$sram getName]"
+  }
+  set row_box [$row getBBox]
+  set cap_width [[$database findMaster $tap_cell] getWidth]
+  if {$east} {
+    set x [expr {[$row_box xMin] + $cap_width}]
+  } else {
+    set x [expr {[$row_box xMax] - $cap_width - [$master getWidth]}]
+  }
+  set leaf [odb::dbInst_create $block $master [$sram getName]_clock_leaf]
+  $leaf setOrient [$row getOrient]
+  $leaf setLocation $x [$row_box yMin]
+  $leaf setPlacementStatus FIRM
+  if {$gated} {
+    set gate [[$clock_net getFirstOutput] getInst]
+    foreach pin {CLK ENA SE} {
+      [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set output_pin GCLK
+  } else {
+    [$leaf findITerm A] connect $clock_net
+    set output_pin Y
+  }
+  set leaf_net [odb::dbNet_create $block [$sram getName]_clock]
+  $leaf_net setSigType CLOCK
+  [$sram findITerm clk] disconnect
+  [$sram findITerm clk] connect $leaf_net
+  [$leaf findITerm $output_pin] connect $leaf_net
+  puts [format "%s: %s site at %.3f %.3f" [$sram getName] [$master getName] [expr {$x / 1000.0}] [expr {[$row_box yMin] / 1000.0}]]
+}
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

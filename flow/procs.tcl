@@ -66,6 +66,66 @@ proc join_fences {} {
   }
 }
 
+# A few repair buffers stay pushed out of a full fence after every legalization round (about 20 of
+# 7,000 in r05's tree repair). They leave the fence where they stand, a site or two from its edge.
+proc leave_full_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    set group [$block findGroup [$region getName]]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach boundary $boxes {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        $group removeInst $inst
+        puts "[$inst getName] leaves fence [$region getName]"
+      }
+    }
+  }
+}
+
+# latest rising arrival of core_clk or fetch_clk at a clock pin at one corner of the flow, in ps
+proc clock_arrival_at {pin corner} {
+  sta::worst_slack_cmd max
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner \\S+ (core_clk|fetch_clk) \\^" [$path tag]]} {
+      lappend found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+
+# clock pins of the registers that launch into the inputs of an SRAM
+proc launching_registers {sram} {
+  set inputs {}
+  foreach pin [get_pins [$sram getName]/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set registers {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[sta::Pin_is_top_level_port $start] || ![get_property $start is_register_clock] ||
+        [string match fakeram* [get_property [get_cells -of_objects $start] ref_name]]} {
+      continue
+    }
+    lappend registers $start
+  }
+  return $registers
+}
+
 # Rectangle {x1 y1 x2 y2} less a list of such rectangles, in bands cut at their y edges; each band
 # keeps its free stretches no narrower than narrowest, and bands with the same stretches are joined.
 proc subtract_boxes {box obstacles narrowest} {

@@ -4,6 +4,7 @@ source flow/libraries.tcl
 
 read_db $flow_dir/3_3_detail_place.odb
 read_sdc $sdc_file
+read_sdc $flow_dir/3_2_scan_stitch.sdc
 source $platform_dir/setRC.tcl
 
 # Repair adds no SLVT cell, so SLVT is left for the lane clock branch and the clock trees.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 source flow/libraries.tcl
+source flow/scan_procs.tcl
 
 read_db $flow_dir/3_1_global_place.odb
 read_sdc $sdc_file
@@ -8,71 +9,6 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set database [ord::get_db]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# clock domain of a register: the root clock mux behind its clock pin, through gates and buffers
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    if {[regexp {^u_(\w+)_clock_mux/} [$driver getName] -> domain]} {
-      return $domain
-    }
-    set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-  error "[$inst getName]: no clock mux behind its clock pin"
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc output_net {inst pin name} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# The lane flops are dont_touch, so a chain enters and leaves each of them through a buffer beside
-# it, and the resizer never has to buffer a net with a dont_touch load.
-proc scan_hop {net inst name} {
-  global block buffer_master
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  [$buffer findITerm A] connect $net
-  set hop [odb::dbNet_create $block ${name}_y]
-  [$buffer findITerm Y] connect $hop
-  $buffer setLocation {*}[lmap corner {xMin yMin} {[$inst getBBox] $corner}]
-  $buffer setPlacementStatus PLACED
-  if {[$inst getGroup] ne "NULL"} {
-    [$inst getGroup] addInst $buffer
-  }
-  return $hop
-}
-
-proc connect_pin {inst pin net} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  [$inst findITerm $pin] connect $net
-  $inst setDoNotTouch $held
-}
 
 # registers in a serpentine through horizontal bands, cut into equal chains
 set band [dbu 10.0]
@@ -98,6 +34,7 @@ set latch_master [$database findMaster $lockup_latch]
 set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
 set hops 0
 set latches 0
+set domain_hops {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
@@ -115,10 +52,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}[lsearch -all -inline -index 3 $members $domain]
   }
 
-  # A chain must not end on a synchronizer's first stage, whose output may be metastable in capture.
+  # the last flop of a chain is no synchronizer first stage
   set end [expr {[llength $ordered] - 1}]
   for {set candidate $end} {$candidate >= 0} {incr candidate -1} {
-    if {![regexp {(^|/)(reset_)?meta(\[|\$|$)} [string map {\\ {}} [lindex $ordered $candidate 2]]]} {
+    if {![synchronizer_first_stage [lindex $ordered $candidate 2]]} {
       break
     }
   }
@@ -146,16 +83,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # lockup latch on the launching clock where the chain enters another domain
     if {$domain ne $previous_domain} {
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      set latch [lockup_latch $previous_net $previous_inst "scan_lockup_${chain}_$latches"]
       incr latches
-      [$latch findITerm D] connect $previous_net
-      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       set previous_net [output_net $latch Q "scan_lockup_${chain}_${latches}_q"]
-      $latch setLocation {*}[lmap corner {xMin yMin} {[$previous_inst getBBox] $corner}]
-      $latch setPlacementStatus PLACED
-      if {[$previous_inst getGroup] ne "NULL"} {
-        [$previous_inst getGroup] addInst $latch
-      }
+      lappend domain_hops [list [$latch getName] $name]
     }
 
     if {[$inst isDoNotTouch] || ($previous_inst ne "NULL" && [$previous_inst isDoNotTouch])} {
@@ -194,6 +125,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "lockup latches: $latches, buffers beside lane flops: $hops"
 global_connect
+
+write_hop_sdc $flow_dir/3_2_scan_stitch.sdc $domain_hops
+read_sdc $flow_dir/3_2_scan_stitch.sdc
 
 report_stage scan_stitch 1
 write_db $flow_dir/3_2_scan_stitch.odb

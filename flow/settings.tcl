@@ -58,11 +58,23 @@ set signal_layers {M2 M7}
 # placement
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+# The library's delay cells, barred with every other xp size above, serve the hold repairs alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # repair: SLVT share at most 25% of cells, swapped to LVT above these setup slacks (ps)
 set slvt_cells {*_ASAP7_75t_SL}
 set vt_swap_slacks {200 100}
 
+# clock leaves of the SRAMs, smallest first; the largest one's site is reserved beside each clock pin
+set sram_leaf_sizes {
+  BUF {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  ICG {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+}
+
 # scan
 set scan_chains 8
 set lockup_latch DLLx1_ASAP7_75t_R
+# Chains stitched by clock leaf run through the domains in this order. Its crossings are core_clk to
+# ring_clk, a functional one, and ring_clk to fetch_clk and fetch_clk to lane_clk, the two scan-only
+# pairs that the functional constraints bound.
+set scan_domain_order {core ring fetch lane}

@@ -58,6 +58,7 @@ if {[info exists ::env(SLACK_DB)]} {
   read_db $::env(SLACK_DB)
   set ::clock_tree_built 1
   read_sdc $sdc_file
+  read_sdc $flow_dir/4_2_scan_leaves.sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
@@ -123,29 +124,13 @@ foreach inst [$block getInsts] {
 # No later stage repairs with these constraints, so a margin is kept.
 set shift_before [worst_slacks]
 set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 join_fences
 legalize_in_fences
 
-# a hold buffer left outside a full fence leaves that fence where it stands
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  set group [$block findGroup [$region getName]]
-  foreach inst [$group getInsts] {
-    set box [$inst getBBox]
-    set inside 0
-    foreach boundary $boxes {
-      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      $group removeInst $inst
-      puts "[$inst getName] leaves fence [$region getName]"
-    }
-  }
-}
+leave_full_fences
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -302,10 +302,12 @@ if {$stitched == 0} {
 } else {
   set lengths {}
   set visited 0
+  set latch_hops {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set length 0
     set last ""
+    set downstream ""
     set first_stage 0
     set reached_input 0
     while {$net ne "NULL"} {
@@ -329,10 +331,12 @@ if {$stitched == 0} {
           set last [$inst getName]
         }
         incr length
+        set downstream [$inst getName]
         set net [[$inst findITerm SI] getNet]
       } elseif {[string match DLL* $cell]} {
+        lappend latch_hops [list [$inst getName] $downstream]
         set net [[$inst findITerm D] getNet]
-      } elseif {[string match BUF* $cell] || [string match INV* $cell]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
         set net [[$inst findITerm A] getNet]
       } else {
         break
@@ -345,8 +349,52 @@ if {$stitched == 0} {
     lappend lengths $length
     check {$reached_input && ![regexp {(^|/)(reset_)?meta(\[|\$|$)} [string map {\\ {}} $last]]} "chain $chain from scan_in to scan_out, $length flops, ends on $last"
   }
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  check {$visited == [llength $flops] && $spread <= 1} "chains hold all [llength $flops] flops ($visited), lengths within one ($lengths)"
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $scan_chains}]
+  set spread [expr {([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / max($mean, 1.0)}]
+  check {$visited == [llength $flops] && $spread <= 0.02} [format "chains hold all %d flops (%d), lengths within 2%% of each other (%s, %.2f%%)" \
+    [llength $flops] $visited $lengths [expr {100.0 * $spread}]]
+
+  # Every lockup latch hop has one setup bound and one hold exception in the hop file, and every line
+  # of that file names a hop of these chains.
+  if {![info exists ::env(HOP_SDC)]} {
+    puts "note  [llength $latch_hops] lockup latch hops, bounds not checked without HOP_SDC"
+  } elseif {![file readable $::env(HOP_SDC)]} {
+    check {0} "hop bounds in $::env(HOP_SDC), which cannot be read"
+  } else {
+    set channel [open $::env(HOP_SDC)]
+    set lines [split [read $channel] \n]
+    close $channel
+    set hop_pattern {-from \[get_(?:pins \{(\S+)/CLK\}|cells \{(\S+)\})\] -to \[get_pins \{(\S+)/SI\}\]}
+    set bounds {}
+    set unparsed {}
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {[regexp "^set_max_delay (\\d+(?:\\.\\d*)?) -ignore_clock_latency $hop_pattern\$" $line -> value pin cell flop] && $value > 0} {
+        lappend bounds [list max_delay "$pin$cell" $flop]
+      } elseif {[regexp "^set_false_path -hold $hop_pattern\$" $line -> pin cell flop]} {
+        lappend bounds [list hold "$pin$cell" $flop]
+      } else {
+        lappend unparsed $line
+      }
+    }
+    check {[llength $unparsed] == 0} "every command in $::env(HOP_SDC) bounds a hop [lrange $unparsed 0 1]"
+    foreach hop $latch_hops {
+      lassign $hop latch flop
+      set setup [llength [lsearch -all -exact $bounds [list max_delay $latch $flop]]]
+      set hold [llength [lsearch -all -exact $bounds [list hold $latch $flop]]]
+      check {$flop ne "" && $setup == 1 && $hold == 1} "hop $latch to $flop: $setup set_max_delay, $hold hold false path"
+    }
+    set stray {}
+    foreach bound $bounds {
+      if {[list [lindex $bound 1] [lindex $bound 2]] ni $latch_hops} {
+        lappend stray "[lindex $bound 0] [lindex $bound 1] to [lindex $bound 2]"
+      }
+    }
+    check {[llength $stray] == 0} "[llength $bounds] hop bounds, each on a lockup latch hop of the chains [lrange $stray 0 1]"
+  }
 }
 
 # signal layers
