@@ -289,6 +289,17 @@ puts "leaf clusters cut: $leaves_cut"
 # alone, 10 of the 12 SRAMs of the first trial stayed 2 to 10 ps late, and the gated ones stayed 2 to
 # 4 ps late on the parents of the earliest registers, whose gate copies drive ten flops against the
 # SRAM's 25 fF pin.
+proc pin_slew {pin corner} {
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes_matching $corner] max 0 1])}]
+    }
+  }
+  return $worst
+}
+
+set sram_clock_slew 55
 foreach sram $srams {
   set leaf [$block findInst [$sram getName]_clock_leaf]
   set registers [launching_registers $sram]
@@ -348,12 +359,14 @@ foreach sram $srams {
   [$leaf findITerm $input_pin] connect [$block findNet $parent]
   estimate_parasitics -placement
 
-  # the smallest size that still meets the earliest register, so that the SRAM is not clocked
-  # earlier than it must be
+  # The smallest size that meets the earliest register with the clock pin at 55 ps or less at SS,
+  # so that the SRAM is not clocked earlier than it must be. On a net high in the tree the smallest
+  # gate that met the register alone gave its SRAM 102 ps at SS.
   foreach size [dict get $sram_leaf_sizes $family] {
     $leaf swapMaster [$database findMaster $size]
     set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
-    if {$offset <= 0} {
+    set slew [pin_slew $sram_pin slow]
+    if {$offset <= 0 && $slew <= $sram_clock_slew} {
       break
     }
   }
@@ -363,8 +376,8 @@ foreach sram $srams {
     $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] $y
     $leaf setPlacementStatus FIRM
   }
-  puts [format "%s: leaf %s on %s with %d of its %d launching registers, %+.1f ps from the earliest of them at FF" \
-    [$sram getName] $size $parent $on_parent [llength $registers] $offset]
+  puts [format "%s: leaf %s on %s with %d of its %d launching registers, %+.1f ps from the earliest of them at FF, clock pin slew %.1f ps at SS" \
+    [$sram getName] $size $parent $on_parent [llength $registers] $offset $slew]
 }
 estimate_parasitics -placement
 join_fences

@@ -160,8 +160,12 @@ puts "eco            hold repair added [expr {[llength [$block getInsts]] - [dic
 # drivers of slow nets
 # repair_design leaves a net that the estimate puts just under the kit's 320 ps slew limit as it
 # is, and on the routed wires of r05 the 64 loads of u_decoder/net10127 saw 321 ps at SS. Each
-# net over 95% of the limit at SS or FF gets its buffer or inverter sized up in place, within
-# the gap of its row, to the smallest size that leaves that margin.
+# net over 95% of the limit at SS or FF gets its buffer or inverter sized up in place to the
+# smallest size that leaves that margin. In r07 the only such driver had room for BUFx10 alone,
+# which left its net at 323 ps, so a size wider than the gap of its row frees the row's cells
+# within 2 um of it, and the legalizer moves them aside. A net that is dont_touch because it feeds a
+# placed tree, such as the one from scan_mode to the test-enable tree and the lane clock mux (664 ps
+# at SS in r07), still gets its driver sized, unless the driver itself is dont_touch.
 set slew_target 304
 proc net_slew {net} {
   set worst 0
@@ -183,9 +187,16 @@ set drive_sizes {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
+set slew_limit 320
+set split_buffers 0
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set slow_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] < 3} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] isDoNotTouch] ||
+      [llength [$net getITerms]] < 3} {
     continue
   }
   set slew [net_slew $net]
@@ -204,7 +215,7 @@ foreach net [$block getNets] {
   set chosen_slew $slew
   foreach candidate [lrange [dict get $drive_sizes $family] [expr {[lsearch [dict get $drive_sizes $family] $family$size] + 1}] end] {
     set candidate_master [$database findMaster ${candidate}_$library]
-    if {$candidate_master eq "NULL" || [$candidate_master getWidth] > $gap} {
+    if {$candidate_master eq "NULL"} {
       continue
     }
     $driver swapMaster $candidate_master
@@ -218,6 +229,61 @@ foreach net [$block getNets] {
   puts [format "%s: %.1f ps, driver %s %s to %s in a gap of %.2f um, %.1f ps" [$net getName] $slew [$driver getName] $master $chosen [expr {$gap / 1000.0}] $chosen_slew]
   if {$chosen ne $master} {
     lappend changed $driver
+  }
+  # A net that the largest driver leaves over the limit is too long for one wire. It gets a buffer at
+  # the centre of its loads, which drives two more, one at the centre of each half of the loads cut
+  # across the longer side, so that no wire is much over 150 um. In r07 the net from scan_mode into
+  # the test-enable tree and the lane clock mux spanned the die and read 484 ps with a BUFx24 on it.
+  if {$chosen_slew > $slew_limit} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [centre [$iterm getInst]] $axis]}]] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    incr split_buffers
+    set root [odb::dbInst_create $block [$database findMaster BUFx16f_ASAP7_75t_R] slow_net_buffer_$split_buffers]
+    set root_net [odb::dbNet_create $block slow_net_buffer_${split_buffers}_out]
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $root_net
+    $root setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    $root setPlacementStatus PLACED
+    lappend changed $root
+    foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+      incr split_buffers
+      set buffer [odb::dbInst_create $block [$database findMaster BUFx16f_ASAP7_75t_R] slow_net_buffer_$split_buffers]
+      set buffer_net [odb::dbNet_create $block slow_net_buffer_${split_buffers}_out]
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach iterm $group {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $buffer_net
+        $load setDoNotTouch $held
+      }
+      set xs [lmap iterm $group {lindex [centre [$iterm getInst]] 0}]
+      set ys [lmap iterm $group {lindex [centre [$iterm getInst]] 1}]
+      $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      lappend changed $buffer
+    }
+    $net setDoNotTouch $net_held
+    puts [format "%s: loads cut in two under slow_net_buffer_%d and %d, both under slow_net_buffer_%d" [$net getName] \
+      [expr {$split_buffers - 1}] $split_buffers [expr {$split_buffers - 2}]]
+  }
+  if {[[$database findMaster $chosen] getWidth] > $gap} {
+    set box [$driver getBBox]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {$inst ne $driver && [$inst getPlacementStatus] eq "PLACED" && [$other yMin] == [$box yMin] &&
+          [$other xMax] >= [$box xMin] - [dbu 2] && [$other xMin] <= [$box xMax] + [dbu 2]} {
+        lappend changed $inst
+      }
+    }
   }
 }
 puts "eco            nets over [expr {$slew_target}] ps: $slow_nets"
