@@ -162,22 +162,30 @@ between two domains appear in shift mode as scan_clk paths between two
 different clock trees. They are timed and repaired, not excepted. An
 exception would have to name the D pins of every crossing's first stage while
 leaving timed the SI paths that cross between trees through lockup latches.
-The repair needs hold buffers only on the short paths among them, chiefly the
-synchronizer inputs. Their setup checks have a full scan_clk period and are
-met without repair.
+The fetch_clk, ring_clk and lane_clk trees are about 80 ps shorter than the
+core_clk tree at FF, so every crossing into core_clk would need that much
+hold delay in shift mode (about 800 hold buffers in release 1.0). scan_clk
+therefore reaches the clock muxes of those three trees through delay cells,
+which bring each tree's mean scan_clk arrival level with the core_clk tree's.
+The functional clocks do not pass through them. The setup checks of these
+paths have a full scan_clk period and are met without repair.
 
 The scan chains also cross between functional trees through lockup latches.
 In functional mode scan_en is 0, so those hops never capture, but SDFHx1
-keeps its SI arcs and the hops are timed. Where both clocks already have a
-crossing bound, the hop falls under it. The pairs that only scan hops join
-(lane_clk to fetch_clk and back, ring_clk to fetch_clk in the current
-stitch) get a bound of one period of the launching clock, because a lockup
-latch launches on the falling edge of its clock. The flow SDC bounds every
-pair among fetch_clk, lane_clk and ring_clk to the shorter period, which
-leaves one hop from a lane_clk latch 325 ps over its bound in the flow's
-own reports. An exception through the SI pins was tried first, but OpenSTA
-then sorts all 10,825 pins for every path tag that the mean clock arrival
-reads, which held the tree stage for over 40 minutes.
+keeps its SI arcs and the hops are timed. Every chain runs through the
+domains in the order core_clk, ring_clk, fetch_clk, lane_clk, so the hops
+join core_clk to ring_clk, which already has a crossing bound, and ring_clk
+to fetch_clk and fetch_clk to lane_clk, which only scan hops join. Those two
+pairs get a bound of one period of the launching clock in the functional
+SDC, because a lockup latch launches on the falling edge of its clock. The
+flow constraints bound each hop alone instead: each stitch writes a
+set_max_delay of one launching period and a hold false path from its lockup
+latch to the next flop's SI pin, so that every hop of the current stitch is
+bounded and no bound names a hop that is gone. The floorplan check holds the
+chains of the final layout to that file. An exception through all SI pins
+was tried first, but OpenSTA then sorts all 10,825 pins for every path tag
+that the mean clock arrival reads, which held the tree stage for over 40
+minutes.
 
 The slice clock gates have their test enable tied to scan_mode, so they are
 held open in shift mode. OpenSTA passes no rising edge through an ICG whose
@@ -226,8 +234,10 @@ functional clocks                               flow       synchronizer or on wo
 max delay and no hold from each reset pin       all        asynchronous reset, sampled only by its synchronizer
 scan_clk logically exclusive with the           flow       a clock mux passes one of them at a time
 functional clocks
-max delay and no hold between fetch_clk,        func,      only scan hops through lockup latches join these
-lane_clk and ring_clk                           flow       clocks, and they are read only in shift mode
+max delay and no hold from ring_clk to          func       only scan hops through lockup latches join these
+fetch_clk and from fetch_clk to lane_clk                   clocks, and they are read only in shift mode
+max delay and no hold from each lockup latch    flow       the hop is read only in shift mode, and its two
+to the next SI pin, written by each stitch                 trees are asynchronous in function
 ==============================================  =========  ===================================================
 
 The lane multicycle paths relax nothing. Without them the setup check would

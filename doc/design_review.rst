@@ -166,3 +166,66 @@ of the plan.
        model, content run on case odd9 (chunks of 27 and 147 words at 9 and
        7 bpp), formal proof that the bit packer never flushes a partial word
        (formal/dsc_bit_packer_flush.sby)
+
+Release 1.1
+-----------
+
+The section of the specification on hold-repair cells and clock margin was
+read by one more reviewer, who had the requirements and the plan only. Rows
+R1 to R5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Hold at an SRAM input depends on the SRAM clock against the leaves of
+       the registers that drive it. An SRAM balanced against its region
+       still arrives about 30 ps after the earliest register there, and the
+       balance was made at SS while hold is repaired at FF.
+     - serious
+     - The SRAM leaf hangs from a parent net of the register leaves that
+       launch into its inputs and is sized for the clock pin to arrive no
+       later than the earliest of those registers at FF with OCV.
+     - SRAM clock check (make sram-clock) on the final layout at SS and FF,
+       part of make signoff
+   * - R2
+     - Aligning an SRAM clock removes only its lateness. A register that
+       launches straight into an SRAM input still needs about 35 ps of delay
+       at FF, so 1,000 to 1,300 SRAM hold buffers stay, and nothing named
+       removes a quarter of the register hold buffers.
+     - serious
+     - Each hold repair's margin is set from the measured difference between
+       its estimate and the extracted wires (make hold-estimate), the
+       library's delay cells HB1xp67 to HB4xp67 serve the hold repairs, and
+       the target counts area as well as cells.
+     - hold-cell classes (make hold-classes) on the final layout, against
+       release 1.0, part of make signoff
+   * - R3
+     - The gated line SRAMs take a clock gate as leaf. A gate placed by
+       global placement and legalization drifts from the pin as in release
+       1.0, and a buffer under the gate would add a stage.
+     - serious
+     - The grid stage places a copy of the slice gate at the largest size
+       the flow may choose (ICGx8DC) in the site beside the clock pin, fixed
+       from then on. The clock tree stage only hangs it from the tree and
+       sizes it.
+     - SRAM clock check and clock report on the final layout
+   * - R4
+     - Fewer cells raise the SLVT share by about 4% of itself.
+     - minor
+     - No change: release 1.0 uses 2.9% SLVT against 25%.
+     - SLVT share in the floorplan check
+   * - R5
+     - The first count classed 7,287 hold buffers by the endpoint of the worst
+       path through each, while the limit is set against the 6,692 of the
+       final layout, and the classes do not add up to it.
+     - minor
+     - One script tags every hold-repair cell of a final layout by endpoint
+       class and gives count and area, run on release 1.0 first.
+     - hold-cell class tables of release 1.0 and 1.1 in the run record

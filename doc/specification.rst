@@ -457,11 +457,17 @@ within 2.5% on VDD and on VSS.
 Scan
 ----
 
-Scan is full, in eight chains balanced in length and stitched by location
-after placement. SDFHx1 has an inverting output, so the chains invert. A
-chain changes clock domain only through a DLLx1 lockup latch and never ends
-on the first stage of a synchronizer. The slice clock gates hold their test
-enable at 1 in shift mode.
+Scan is full, in eight chains of equal length. SDFHx1 has an inverting
+output, so the chains invert. The chains are stitched by location after
+placement, so that placement and repair see short scan wires, and stitched
+again by clock leaf once the clock trees are built and before any hold
+repair. A chain then takes whole leaves, the flops of a leaf in location
+order and the leaves of a domain in location order, so that nearly every hop
+joins two flops of one leaf. Every chain runs through the domains in one
+order, core_clk, ring_clk, fetch_clk and lane_clk, changes domain only
+through a DLLx1 lockup latch and never ends on the first stage of a
+synchronizer. The chain lengths differ by at most one flop. The slice clock
+gates hold their test enable at 1 in shift mode.
 
 Implementation
 --------------

@@ -133,7 +133,21 @@ liberty_window.py     per lane and corner, the window that the         the lane_
                       timing models give: each tx_d and tx_v arc       tx_lclk[2] taken out of
                       from lane_clk less the tx_lclk arc, at a 5 fF    the SS model
                       load, read from the Liberty files
+hold_classes.tcl      every cell that a hold repair added, by the      one hold cell's output
+                      class of the endpoints that its fan-out          disconnected
+                      reaches, with count and area against the
+                      release limits of 3,300 cells and 243.96 um2
+sram_clock.tcl        each SRAM's clock pin against the earliest       slice 0's rate buffer
+                      register that launches into its inputs, at SS    leaf swapped to the
+                      and FF, judged at FF (no later)                  weakest buffer
 ====================  ===============================================  ==========================
+
+Two reports serve the flow and stop with an error when they cannot run.
+hold_skew.tcl takes each register hold cell's worst hold path at FF and
+gives the clock arrival difference between its launching and capturing
+leaves, by leaf kind and parent net. hold_estimate.tcl compares each
+endpoint's hold slack on the placement and global-route estimates with the
+extracted wires, which sets the hold repair margins.
 
 Two more scripts write the hand-off reports from the same database and
 parasitics, and exit non-zero when a figure cannot be read. lane_skew.tcl

@@ -77,3 +77,25 @@ sits beside this table.
      - 0
      - 0 deck, 0 router
      - r05_closure.rst
+   * - r06
+     - uncommitted, before d204aa1
+     - clock tree trials on a new placement
+     - 81,221
+     - 38,323
+     - not routed
+     - not routed
+     - not run
+     - not run
+     - not run
+     - r06_clock_trials.rst
+   * - r07
+     - c48958e
+     - GDS and full sign-off, from an empty build folder: SIGNOFF FAIL (one slew pin 1.2 ps over, two faults, record)
+     - 81,843
+     - 38,323
+     - +13.1 (func, SS)
+     - 0 (func)
+     - +6.0 ps at FF
+     - 0
+     - 0 deck, 0 router
+     - r07_release_1_1.rst

@@ -10,22 +10,21 @@ byte lanes with a forwarded clock. A daisy-chained register ring configures
 it. It is implemented flat in ASAP7, with 12 SRAM macros, for 1.0 GHz on
 core_clk at SS (0.63 V, 100 C).
 
-![final layout, fill hidden](runs/r05_final.png)
+![final layout of run r07, fill hidden](runs/r07_final.png)
 
-**Status: signed off, release 1.0.** Run r05 built the block from an empty
+**Status: signed off, release 1.0 (commit 270705a). Release 1.1 is in
+progress and not signed off.** Run r05 built the block from an empty
 build folder with the flow of this repository (synthesis to GDS, the ECO
 stage included; the ECO, fill and final stages ran a second time after a
 change to the ECO stage, on the same routed database), and `make signoff`
-on it gave SIGNOFF PASS (30 checks
-passed; frozen, antenna, levels and record not applicable) with an empty
-pending list, and every one of the project's own checks passed. The flow and
-sign-off configuration are those of commit a558242, and
-`signoff run signoff/dsc_link.toml --release` on the same layout gave
-SIGNOFF PASS (31 checks passed, among them the record check, which held
-every measured figure to runs/signoff.csv within its tolerance). Release 1.0
-is commit 270705a: the files of a558242 with the figures that the run
-recorded and its documents. The figures below are from that run (runs/signoff.csv,
-runs/r05_closure.rst). The SRAMs have typical timing views only, so paths
+on it gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and
+record not applicable) with an empty pending list, and every one of the
+project's own checks passed. `signoff run signoff/dsc_link.toml --release`
+on the same layout gave SIGNOFF PASS (31 checks passed, among them the
+record check). Release 1.0 is commit 270705a: the files of a558242 with the
+figures that the run recorded and its documents. The table below is release
+1.0's (runs/signoff.csv, runs/r05_closure.rst), and the next section gives
+release 1.1's state. The SRAMs have typical timing views only, so paths
 through them, their power and the IR drop rest on estimates.
 
 ## Targets and results
@@ -52,6 +51,30 @@ through them, their power and the IR drop rest on estimates.
 | die area | <= 38,324 um2 | 38,323 um2 (159.84 x 239.76 um) | sign-off goals |
 | size | about 50,000 placed cells, corrected to the build | 88,120 placed (84,353 synthesized; 76,322 without buffers and ties) at HISTORY_ENTRIES 8 | flow stage report, sign-off size |
 
+## Release 1.1, in progress
+
+Release 1.1 removes the causes of release 1.0's hold-repair cells and thin
+core_clk margin in the flow alone: the RTL, the outline, the locked limits
+and the testbench are unchanged. Run r07 built it from an empty build folder
+with the flow of commit c48958e, and `make signoff` on it gave SIGNOFF FAIL
+(28 checks passed) on one slew pin 1.2 ps over its limit, two planted faults
+that the failing own checks below cannot tell apart, and the record of
+release 1.0's figures, which release 1.1 changes by design. Each miss stands
+in signoff/pending with its cause (runs/r07_release_1_1.rst).
+
+| target | limit | r07 | release 1.0 (r05) | measured by |
+|---|---|---|---|---|
+| hold-repair cells | at most 3,300 and 243.96 um2 (half of 1.0) | 514, 52.46 um2 (all HB4xp67) | 6,692, 487.92 um2 | hold-cell classes |
+| core_clk insertion at SS, SRAM pins counted | <= 320 ps | 311.8 ps | 343.5 ps | clock report |
+| core_clk skew at SS, SRAM pins counted | <= 60 ps | 74.0 ps, missed | 74.8 ps | clock report |
+| SRAM clock no later than its earliest launching register at FF | <= 0 ps | 9 of 12 met; u_line0 +13.9, u_line2 and u_line3 +3.0 ps | 1 of 12 met, up to +35.0 ps | SRAM clock check (flow extraction) |
+| setup, SS with OCV / hold, FF | slack >= 0 | +13.1 ps / +6.0 ps | +12.5 ps / +5.7 ps | sign-off slack |
+| slew | <= 320 ps | 1 pin at 321.2 ps, missed | 0 pins over, 304.7 ps | sign-off electrical |
+| clock-pin slew at TT | <= 60 ps | 49.7 ps (sign-off clocks) | 43.2 ps | sign-off clocks |
+| static IR drop | <= 2.5% per rail | 1.22% (8.5 mV) at 70.2 mW, an estimate | 1.30% at 70.4 mW | sign-off ir and power |
+| DRC, LVS, routing | clean | 0 deck markers, 0 router markers, LVS passes | the same | sign-off drc, lvs, routing |
+| placed cells, cell area, utilization | reported | 81,843, 11,192 um2, 54.9% | 88,123, 11,639 um2, 56.0% | sign-off size |
+
 ## Closed and open
 
 Closed: the specification with its formats, sizes and the review table,
@@ -72,33 +95,31 @@ at FF on SRAM inputs, one SRAM clock-pin slew) in r05 (runs/r05_closure.rst).
 
 Open:
 
-- core_clk has 5.2 ps of skew and 6.5 ps of insertion left at SS (74.8 and
-  343.5 ps against 80 and 350). The SRAM clock leaves are sized only where
-  their row has room, and most had none, so several SRAMs are clocked 22 to
-  39 ps after their earliest neighbour register and are the latest core_clk
-  sinks.
-- Size: 84,353 synthesized and 88,120 placed cells with HISTORY_ENTRIES at
-  8, the bottom of its range. The planned 50,000 cells were an estimate,
-  and the specification gives the size of each unit with its reason.
-- Hold buffers: 6,692 (6,520 after the clock trees and 172 in the shift hold
-  stage) of the placed cells. The scan chains are stitched before the clock
-  trees exist, and hops between flops on different clock leaves take most
-  of the scan-hop buffers. Stitching by clock leaf after the tree would
-  remove them.
-- The flow SDC bounds scan hops between fetch_clk, lane_clk and ring_clk for
-  the pairs that the current stitch joins; a different stitch needs the list
-  changed. The flow reports a lane_clk lockup-latch hop about 250 ps over
-  the flow's own tighter bound, which the func SDC meets.
+- Release 1.1 (run r07) is not signed off. One pin of the slice gate enable
+  tree reads 321.2 ps against 320 ps at SS, because the ECO stage leaves the
+  dont_touch tree buffers alone. core_clk skew is 74.0 ps at SS against the
+  release's 60 ps: the registers span 44 ps, and three SRAMs that only a net
+  high in the tree could clock in time arrive up to 30 ps before them. Three
+  reorder SRAMs arrive 3.0 to 13.9 ps after their earliest launching
+  register at FF, because their parents were chosen on the placement
+  estimate. These are first attempts, listed in signoff/pending.
+- The scan_clk delay cells before the smaller trees' muxes overshoot the
+  core_clk tree by 11 to 25 ps at FF, and the shift hold stage adds 260
+  cells for it. The net above the test-enable tree is not repaired once
+  the tree is built.
+- Size: 84,353 synthesized and 81,843 placed cells in r07 (88,120 in
+  release 1.0) with HISTORY_ENTRIES at 8, the bottom of its range. The
+  planned 50,000 cells were an estimate, and the specification gives the
+  size of each unit with its reason.
 - The timing models give each lane a window 10 to 11 ps narrower on each
-  side at SS (5 to 6.5 ps at FF) than the block's own lane skew, close to the
-  5% derate that the model writer sets aside; the 50 ps window is judged on
-  the lane skew (doc/integration.rst).
+  side at SS (5 to 6.5 ps at FF) than the block's own lane skew in release
+  1.0, close to the 5% derate that the model writer sets aside; the 50 ps
+  window is judged on the lane skew (doc/integration.rst).
 - The abstract LEF has not been tried in a top-level router, and each
   timing model carries late arcs only, so hold at the integrating level is
   checked with the FF model.
-- The DRC deck ran on 77 of the die's 384 windows, by sign-off's own rule.
-- The fence clean-up loop after legalization is repeated in the clock tree
-  repair, the shift hold stage and global routing.
+- The DRC deck ran on a subset of the die's windows, by sign-off's own rule.
+- doc/integration.rst still quotes release 1.0's figures (run r05).
 
 ## Use
 
@@ -110,6 +131,8 @@ Open:
 | `make views-commit` | copies the built LEF and Liberty files into views/ |
 | `make lane-skew`, `make pin-order` | per-lane and lane-to-lane skew at SS and FF, and the pin order of every edge (CLOCK_DB, SPEF_SS, SPEF_FF, PIN_DB) |
 | `make liberty-window` | each lane's window as the built timing models give it, at a 5 fF load |
+| `make hold-classes`, `make sram-clock` | hold-repair cells by endpoint class against the release limits, and each SRAM's clock against its launching registers at SS and FF (HOLD_DB, CLOCK_DB, SPEF_SS, SPEF_FF) |
+| `make hold-skew`, `make hold-estimate` | register hold cells by the skew between their leaves at FF, and hold slack on the flow's estimates against extraction |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the Murphi models of the link (installs rumur if missing; outside CI) |
 | `make formal` | the bit packer's partial-word proof and its failing counterpart (outside CI) |
