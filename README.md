@@ -59,8 +59,13 @@ and the testbench are unchanged. Run r07 built it from an empty build folder
 with the flow of commit c48958e, and `make signoff` on it gave SIGNOFF FAIL
 (28 checks passed) on one slew pin 1.2 ps over its limit, two planted faults
 that the failing own checks below cannot tell apart, and the record of
-release 1.0's figures, which release 1.1 changes by design. Each miss stands
-in signoff/pending with its cause (runs/r07_release_1_1.rst).
+release 1.0's figures, which release 1.1 changes by design. Of the
+project's own checks, the floorplan and scan check (with every scan-hop bound
+held to the stitch), the lane windows, the timing models' lane windows, the
+hold-cell classes, the four-state reset check and the scan shift through all
+eight chains passed; the clock report failed on core_clk skew and the SRAM
+clock check on three reorder SRAMs. Each miss stands in signoff/pending with
+its cause (runs/r07_release_1_1.rst).
 
 | target | limit | r07 | release 1.0 (r05) | measured by |
 |---|---|---|---|---|
@@ -69,6 +74,8 @@ in signoff/pending with its cause (runs/r07_release_1_1.rst).
 | core_clk skew at SS, SRAM pins counted | <= 60 ps | 74.0 ps, missed | 74.8 ps | clock report |
 | SRAM clock no later than its earliest launching register at FF | <= 0 ps | 9 of 12 met; u_line0 +13.9, u_line2 and u_line3 +3.0 ps | 1 of 12 met, up to +35.0 ps | SRAM clock check (flow extraction) |
 | setup, SS with OCV / hold, FF | slack >= 0 | +13.1 ps / +6.0 ps | +12.5 ps / +5.7 ps | sign-off slack |
+| lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -4.8 to +26.9 ps (SS), -4.0 to +12.5 ps (FF) | -11.6 to +18.7 ps (SS), -8.5 to +7.0 ps (FF) | lane window script |
+| tx_lclk spread; lane_clk insertion to flops / pins at SS | <= 150 ps; <= 350 ps | 0.7 ps (SS), 0.4 ps (FF); 148.6 / 217.5 ps | 0.4 / 1.0 ps; 153.3 / 230.1 ps | clock report |
 | slew | <= 320 ps | 1 pin at 321.2 ps, missed | 0 pins over, 304.7 ps | sign-off electrical |
 | clock-pin slew at TT | <= 60 ps | 49.7 ps (sign-off clocks) | 43.2 ps | sign-off clocks |
 | static IR drop | <= 2.5% per rail | 1.22% (8.5 mV) at 70.2 mW, an estimate | 1.30% at 70.4 mW | sign-off ir and power |
