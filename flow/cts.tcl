@@ -283,12 +283,17 @@ puts "leaf clusters cut: $leaves_cut"
 # stage, hung from a parent net of the register leaves that launch into its inputs. The SRAM holds
 # its inputs for 50 ps after its clock, so the leaf must bring the clock pin no later than the
 # earliest launching register at FF, where hold is repaired. The parents tried are the one feeding
-# most launching registers, those of the three earliest, and the two nets above the earliest's.
+# most launching registers, those of the three earliest, and up to four nets above the earliest's.
+# In r07 the two nets above left the first reorder SRAM 14 ps late at FF on the routed wires.
 # Of the parents on which the largest leaf meets the earliest register, the one with most launching
 # registers wins, and the leaf takes the smallest size that still meets it. On the majority parent
 # alone, 10 of the 12 SRAMs of the first trial stayed 2 to 10 ps late, and the gated ones stayed 2 to
 # 4 ps late on the parents of the earliest registers, whose gate copies drive ten flops against the
 # SRAM's 25 fF pin.
+# The placement estimate put the SRAMs of r07 a median 17 ps earlier against their registers than
+# the routed wires did (up to 30 ps on a net high in the tree), so the choice here aims 15 ps early,
+# and the ECO stage sets each leaf's size and threshold voltage on the extracted wires.
+set sram_estimate_margin 15
 proc pin_slew {pin corner} {
   set worst 0
   foreach vertex [$pin vertices] {
@@ -324,7 +329,7 @@ foreach sram $srams {
     }
   }
   set above [$block findNet [lindex $arrivals 0 1]]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < 4} {incr level} {
     set input [[[$above getFirstOutput] getInst] findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
@@ -348,7 +353,7 @@ foreach sram $srams {
     [$leaf findITerm $input_pin] connect [$block findNet $parent]
     $leaf swapMaster [$database findMaster $largest]
     estimate_parasitics -placement
-    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
+    set offset [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     set score [expr {$offset > 0 ? 100000 + $offset : -$on_parent}]
     if {$best eq "" || $score < [lindex $best 2]} {
       set best [list $parent $offset $score $on_parent]
@@ -364,7 +369,7 @@ foreach sram $srams {
   # gate that met the register alone gave its SRAM 102 ps at SS.
   foreach size [dict get $sram_leaf_sizes $family] {
     $leaf swapMaster [$database findMaster $size]
-    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
+    set offset [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     set slew [pin_slew $sram_pin slow]
     if {$offset <= 0 && $slew <= $sram_clock_slew} {
       break
@@ -377,7 +382,7 @@ foreach sram $srams {
     $leaf setPlacementStatus FIRM
   }
   puts [format "%s: leaf %s on %s with %d of its %d launching registers, %+.1f ps from the earliest of them at FF, clock pin slew %.1f ps at SS" \
-    [$sram getName] $size $parent $on_parent [llength $registers] $offset $slew]
+    [$sram getName] $size $parent $on_parent [llength $registers] [expr {$offset - $sram_estimate_margin}] $slew]
 }
 estimate_parasitics -placement
 join_fences
@@ -477,9 +482,27 @@ foreach domain {fetch ring lane} {
     incr cells
     estimate_parasitics -placement
     set arrival [scan_clock_arrival [dict get $tree_registers $domain] fast]
+
+    # The cell that passes the core_clk tree takes the size that lands closest to it. Whole HB4
+    # cells overshot by 11 to 25 ps at FF in r07, and the shift hold stage then added 260 cells.
+    if {$arrival >= $core_arrival} {
+      set closest [list [$delay_master getName] $arrival]
+      foreach size [lrange $hold_cells 0 end-1] {
+        $delay swapMaster [$database findMaster $size]
+        estimate_parasitics -placement
+        set trial [scan_clock_arrival [dict get $tree_registers $domain] fast]
+        if {abs($trial - $core_arrival) < abs([lindex $closest 1] - $core_arrival)} {
+          set closest [list $size $trial]
+        }
+      }
+      $delay swapMaster [$database findMaster [lindex $closest 0]]
+      set arrival [lindex $closest 1]
+      estimate_parasitics -placement
+    }
   }
   $mux setDoNotTouch $held
-  puts [format "%s tree: scan_clk at %.1f ps at FF against core_clk tree's %.1f, %d delay cells, was %.1f" $domain $arrival $core_arrival $cells $before]
+  puts [format "%s tree: scan_clk at %.1f ps at FF against core_clk tree's %.1f, %d delay cells, last %s, was %.1f" $domain $arrival $core_arrival $cells \
+    [expr {$cells ? [[$delay getMaster] getName] : "none"}] $before]
 }
 global_connect
 

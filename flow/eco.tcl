@@ -14,11 +14,15 @@ set block [ord::get_db_block]
 set database [ord::get_db]
 
 # SRAM clock leaves
-# Each SRAM leaf was sized on placement estimates. On the routed wires it is resized so that its SRAM
-# is clocked closest to, and not after, the earliest register launching into its inputs at FF.
-# Legalization moves no other cell, so a leaf takes only the sizes that fit in the gap of its row:
-# in r04 an ICGx8DC found no room in the channel beside its SRAM, landed 25 um away, and its wire
-# gave the SRAM clock pin 66.5 ps of slew at TT and a hold miss at the SRAM inputs.
+# Each SRAM leaf was chosen on placement estimates, aimed 15 ps early at FF. On the routed wires its
+# size and threshold voltage are set again, so that its SRAM is clocked no later than the earliest
+# register launching into its inputs at FF, and no earlier at SS than the latest core_clk register
+# less the 60 ps of skew that the release allows. Of the leaves that meet both, the one with the
+# SRAM earliest at FF wins, for hold at the SRAM inputs. The guards cover the difference between
+# this extraction and sign-off's (1.4 ps at most over the SRAMs of r07).
+# In r04 an ICGx8DC found no room in the channel beside its SRAM, landed 25 um away, and its wire
+# gave the SRAM clock pin 66.5 ps of slew at TT and a hold miss at the SRAM inputs, so a wider leaf
+# only takes row neighbours that are free to move, and grows away from its SRAM.
 proc row_gap {leaf} {
   set box [$leaf getBBox]
   set left [expr {[$box xMin] - [dbu 20]}]
@@ -55,6 +59,51 @@ proc row_gap {leaf} {
   return [expr {$gap_right - $gap_left}]
 }
 
+# Cells that a leaf of the given width would cover, growing away from its SRAM, or "blocked" where
+# a fixed cell, a fence edge or the core edge is in the way.
+proc leaf_room {leaf width west} {
+  set block [ord::get_db_block]
+  set box [$leaf getBBox]
+  if {$west} {
+    set low [expr {[$box xMax] - $width}]
+    set high [$box xMax]
+  } else {
+    set low [$box xMin]
+    set high [expr {[$box xMin] + $width}]
+  }
+  set core [$block getCoreArea]
+  if {$low < [$core xMin] || $high > [$core xMax]} {
+    return blocked
+  }
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {[$boundary yMax] <= [$box yMin] || [$boundary yMin] >= [$box yMax]} {
+        continue
+      }
+      foreach edge [list [$boundary xMin] [$boundary xMax]] {
+        if {$edge > $low && $edge < $high} {
+          return blocked
+        }
+      }
+    }
+  }
+  set covered {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst eq $leaf || ![$inst isPlaced] || [$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax] ||
+        [$other xMax] <= $low - [dbu 2] || [$other xMin] >= $high + [dbu 2]} {
+      continue
+    }
+    if {[$other xMax] > $low && [$other xMin] < $high && ([$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock])} {
+      return blocked
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend covered $inst
+    }
+  }
+  return $covered
+}
+
 # worst slew at a pin at SS, in ps
 proc pin_slew {pin} {
   set worst 0
@@ -66,9 +115,23 @@ proc pin_slew {pin} {
   return $worst
 }
 
+# latest core_clk register at SS
+set latest_register 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [[$pin instance] cell]
+  if {[string match ICG* [$cell name]] || [string match fakeram* [$cell name]] || [catch {clock_arrival_at $pin slow} arrival]} {
+    continue
+  }
+  set latest_register [expr {max($latest_register, $arrival)}]
+}
+set sram_skew_floor [expr {$latest_register - 60 + 4}]
+set sram_fast_guard 2
+puts [format "eco            latest core_clk register %.1f ps at SS, SRAM clock pins from %.1f ps" $latest_register $sram_skew_floor]
+
 # An SRAM clock pin at 55 ps at SS is at about 50 ps at TT, under the 60 ps that the clock report allows.
 set sram_clock_slew 55
 set changed {}
+set resized 0
 foreach leaf [$block getInsts] {
   if {![string match *_ram_clock_leaf [$leaf getName]]} {
     continue
@@ -79,39 +142,48 @@ foreach leaf [$block getInsts] {
   set sram_pin [get_pins [$sram getName]/clk]
   set target [tcl::mathfunc::min {*}[lmap pin [launching_registers $sram] {clock_arrival_at $pin fast}]]
   set before [clock_arrival_at $sram_pin fast]
+  set before_slow [clock_arrival_at $sram_pin slow]
 
   set gap [row_gap $leaf]
   set west [expr {[[$leaf getBBox] xMax] <= [[$sram getBBox] xMin]}]
   set east_edge [[$leaf getBBox] xMax]
   set best {}
   foreach size [dict get $sram_leaf_sizes $family] {
-    set size_master [$database findMaster $size]
-    if {[$size_master getWidth] > $gap} {
-      continue
-    }
-    $leaf swapMaster $size_master
-    set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
-    set slew [pin_slew $sram_pin]
-    set score [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > 0 ? 1000 + $offset : -$offset)}]
-    if {$best eq "" || $score < [lindex $best 2]} {
-      set best [list $size $offset $score $slew]
+    foreach flavour {SL L R} {
+      set size_master [$database findMaster [regsub {_SL$} $size _$flavour]]
+      if {$size_master eq "NULL"} {
+        continue
+      }
+      set room [expr {[$size_master getWidth] <= $gap ? {} : [leaf_room $leaf [$size_master getWidth] $west]}]
+      if {$room eq "blocked"} {
+        continue
+      }
+      $leaf swapMaster $size_master
+      set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
+      set slow [clock_arrival_at $sram_pin slow]
+      set slew [pin_slew $sram_pin]
+      set score [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > -$sram_fast_guard ? 1000 + $offset : 0) +
+        ($slow < $sram_skew_floor ? 10 * ($sram_skew_floor - $slow) : 0) + $offset}]
+      if {$best eq "" || $score < [lindex $best 2]} {
+        set best [list [$size_master getName] $offset $score $slew $slow $room]
+      }
     }
   }
-  $leaf swapMaster [$database findMaster [lindex $best 0]]
+  lassign $best chosen offset score slew slow room
+  $leaf swapMaster [$database findMaster $chosen]
   if {$west} {
-    lassign [$leaf getLocation] x y
     $leaf setPlacementStatus PLACED
-    $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] $y
+    $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] [lindex [$leaf getLocation] 1]
     $leaf setPlacementStatus FIRM
   }
-  puts [format "%s: %s to %s in a gap of %.2f um, SRAM at %+.1f ps from its earliest launching register at FF (was %+.1f), clock pin slew %.1f ps at SS" \
-    [$leaf getName] $master [lindex $best 0] [expr {$gap / 1000.0}] [lindex $best 1] [expr {$before - $target}] [lindex $best 3]]
-  if {[lindex $best 0] ne $master} {
-    lappend changed $leaf
+  puts [format "%s: %s to %s in a gap of %.2f um, %d row cells moved aside, SRAM at %+.1f ps from its earliest launching register at FF (was %+.1f), at %.1f ps at SS (was %.1f), clock pin slew %.1f ps at SS" \
+    [$leaf getName] $master $chosen [expr {$gap / 1000.0}] [llength $room] $offset [expr {$before - $target}] $slow $before_slow $slew]
+  if {$chosen ne $master} {
+    lappend changed $leaf {*}$room
+    incr resized
   }
 }
 
-set resized [llength $changed]
 
 # Only the changed cells may move while they are legalized, and the wires of their nets are
 # routed again.
@@ -165,7 +237,9 @@ puts "eco            hold repair added [expr {[llength [$block getInsts]] - [dic
 # which left its net at 323 ps, so a size wider than the gap of its row frees the row's cells
 # within 2 um of it, and the legalizer moves them aside. A net that is dont_touch because it feeds a
 # placed tree, such as the one from scan_mode to the test-enable tree and the lane clock mux (664 ps
-# at SS in r07), still gets its driver sized, unless the driver itself is dont_touch.
+# at SS in r07), still gets its driver sized. So does a buffer of an enable or test-enable tree
+# (named after its net, <net>_buffer_<n>), which the tree repair places dont_touch: in r07 one of them
+# left the next level's input at 321.2 ps. Other dont_touch drivers, the lane stages', stay as they are.
 set slew_target 304
 proc net_slew {net} {
   set worst 0
@@ -195,8 +269,11 @@ proc centre {inst} {
 }
 set slow_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] isDoNotTouch] ||
-      [llength [$net getITerms]] < 3} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver isDoNotTouch] && ![regexp {^[^/]+_buffer_[0-9]+$} [$driver getName]]} {
     continue
   }
   set slew [net_slew $net]
@@ -204,16 +281,35 @@ foreach net [$block getNets] {
     continue
   }
   incr slow_nets
-  set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
-  if {![regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size library]} {
-    puts [format "%s: %.1f ps, driver %s is no buffer or inverter, left as it is" [$net getName] $slew $master]
+  set driver_held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  if {[regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size library]} {
+    set candidates [lrange [dict get $drive_sizes $family] [expr {[lsearch [dict get $drive_sizes $family] $family$size] + 1}] end]
+  } elseif {[regexp {^(\w+?)x([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size library]} {
+    # a logic gate takes the stronger sizes of its own function, as the enable tree's OR3x1 did in r07
+    set found {}
+    foreach other_library [$database getLibs] {
+      foreach cell [$other_library getMasters] {
+        if {[regexp "^${family}x(\\d+)_${library}\$" [$cell getName] -> other_size] && $other_size > $size &&
+            ![llength [lmap pattern $dont_use_cells {expr {[string match $pattern [$cell getName]] ? 1 : [continue]}}]]} {
+          lappend found [list ${family}x$other_size $other_size]
+        }
+      }
+    }
+    set candidates [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+  } else {
+    set candidates {}
+  }
+  if {![llength $candidates]} {
+    puts [format "%s: %.1f ps, driver %s has no stronger size, left as it is" [$net getName] $slew $master]
+    $driver setDoNotTouch $driver_held
     continue
   }
   set gap [row_gap $driver]
   set chosen $master
   set chosen_slew $slew
-  foreach candidate [lrange [dict get $drive_sizes $family] [expr {[lsearch [dict get $drive_sizes $family] $family$size] + 1}] end] {
+  foreach candidate $candidates {
     set candidate_master [$database findMaster ${candidate}_$library]
     if {$candidate_master eq "NULL"} {
       continue
@@ -226,6 +322,7 @@ foreach net [$block getNets] {
     }
   }
   $driver swapMaster [$database findMaster $chosen]
+  $driver setDoNotTouch $driver_held
   puts [format "%s: %.1f ps, driver %s %s to %s in a gap of %.2f um, %.1f ps" [$net getName] $slew [$driver getName] $master $chosen [expr {$gap / 1000.0}] $chosen_slew]
   if {$chosen ne $master} {
     lappend changed $driver
