@@ -483,8 +483,9 @@ foreach domain {fetch ring lane} {
     estimate_parasitics -placement
     set arrival [scan_clock_arrival [dict get $tree_registers $domain] fast]
 
-    # The cell that passes the core_clk tree takes the size that lands closest to it. Whole HB4
-    # cells overshot by 11 to 25 ps at FF in r07, and the shift hold stage then added 260 cells.
+    # The cell that passes the core_clk tree takes the size that lands closest to it, even if that
+    # is short of it. Whole HB4 cells overshot by 11 to 25 ps at FF in r07, and the shift hold stage
+    # then added 260 cells.
     if {$arrival >= $core_arrival} {
       set closest [list [$delay_master getName] $arrival]
       foreach size [lrange $hold_cells 0 end-1] {
@@ -498,6 +499,7 @@ foreach domain {fetch ring lane} {
       $delay swapMaster [$database findMaster [lindex $closest 0]]
       set arrival [lindex $closest 1]
       estimate_parasitics -placement
+      break
     }
   }
   $mux setDoNotTouch $held
