@@ -190,8 +190,11 @@ R1 to R5 are the findings.
        balance was made at SS while hold is repaired at FF.
      - serious
      - The SRAM leaf hangs from a parent net of the register leaves that
-       launch into its inputs and is sized for the clock pin to arrive no
-       later than the earliest of those registers at FF with OCV.
+       launch into its inputs, chosen 15 ps early at FF on the placement
+       estimate. The ECO stage then sets its size and threshold voltage on
+       the extracted wires, so that the clock pin arrives no later than the
+       earliest of those registers at FF with OCV, and no earlier at SS than
+       the core_clk skew limit allows.
      - SRAM clock check (make sram-clock) on the final layout at SS and FF,
        part of make signoff
    * - R2
@@ -213,8 +216,9 @@ R1 to R5 are the findings.
      - serious
      - The grid stage places a copy of the slice gate at the largest size
        the flow may choose (ICGx8DC) in the site beside the clock pin, fixed
-       from then on. The clock tree stage only hangs it from the tree and
-       sizes it.
+       from then on. The clock tree stage only hangs it from the tree, and
+       the clock tree and ECO stages size it. A wider leaf grows away from
+       its SRAM and moves only row cells that are free to move.
      - SRAM clock check and clock report on the final layout
    * - R4
      - Fewer cells raise the SLVT share by about 4% of itself.

@@ -283,17 +283,18 @@ puts "leaf clusters cut: $leaves_cut"
 # stage, hung from a parent net of the register leaves that launch into its inputs. The SRAM holds
 # its inputs for 50 ps after its clock, so the leaf must bring the clock pin no later than the
 # earliest launching register at FF, where hold is repaired. The parents tried are the one feeding
-# most launching registers, those of the three earliest, and up to four nets above the earliest's.
-# In r07 the two nets above left the first reorder SRAM 14 ps late at FF on the routed wires.
-# Of the parents on which the largest leaf meets the earliest register, the one with most launching
-# registers wins, and the leaf takes the smallest size that still meets it. On the majority parent
-# alone, 10 of the 12 SRAMs of the first trial stayed 2 to 10 ps late, and the gated ones stayed 2 to
-# 4 ps late on the parents of the earliest registers, whose gate copies drive ten flops against the
-# SRAM's 25 fF pin.
+# most launching registers, those of the three earliest, and up to four nets above the earliest's
+# (two left the first reorder SRAM of r07 14 ps late on the routed wires).
+# Each parent is tried with the smallest leaf that meets the slew limit and with the largest, because
+# on a net high in the tree the largest leaf's input can slow the net more than it gains. Of the
+# parents on which a leaf meets the earliest register, the one with most launching registers wins,
+# then the one with least to spare, and the leaf takes the smallest size that still meets it. Taking
+# the first parent that met it put two reorder SRAMs 56 to 64 ps early in a trial of r08.
 # The placement estimate put the SRAMs of r07 a median 17 ps earlier against their registers than
-# the routed wires did (up to 30 ps on a net high in the tree), so the choice here aims 15 ps early,
-# and the ECO stage sets each leaf's size and threshold voltage on the extracted wires.
+# the routed wires did (up to 30 ps on a net high in the tree), so the choice aims 15 ps early, and
+# the ECO stage sets each leaf's size and threshold voltage on the extracted wires.
 set sram_estimate_margin 15
+set sram_leaf_fewest {BUF BUFx4_ASAP7_75t_SL ICG ICGx4_ASAP7_75t_SL}
 proc pin_slew {pin corner} {
   set worst 0
   foreach vertex [$pin vertices] {
@@ -345,16 +346,19 @@ foreach sram $srams {
   set sram_pin [get_pins [$sram getName]/clk]
   set west [expr {[[$leaf getBBox] xMax] <= [[$sram getBBox] xMin]}]
   set east_edge [[$leaf getBBox] xMax]
-  set largest [lindex [dict get $sram_leaf_sizes $family] end]
   set best {}
   foreach parent $candidates {
     set on_parent [expr {[dict exists $parents $parent] ? [dict get $parents $parent] : 0}]
     [$leaf findITerm $input_pin] disconnect
     [$leaf findITerm $input_pin] connect [$block findNet $parent]
-    $leaf swapMaster [$database findMaster $largest]
-    estimate_parasitics -placement
-    set offset [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
-    set score [expr {$offset > 0 ? 100000 + $offset : -$on_parent}]
+    set reach {}
+    foreach size [list [dict get $sram_leaf_fewest $family] [lindex [dict get $sram_leaf_sizes $family] end]] {
+      $leaf swapMaster [$database findMaster $size]
+      estimate_parasitics -placement
+      lappend reach [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
+    }
+    set offset [tcl::mathfunc::min {*}$reach]
+    set score [expr {$offset > 0 ? 100000 + $offset : -1000 * $on_parent - $offset}]
     if {$best eq "" || $score < [lindex $best 2]} {
       set best [list $parent $offset $score $on_parent]
     }
