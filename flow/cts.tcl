@@ -286,10 +286,11 @@ puts "leaf clusters cut: $leaves_cut"
 # most launching registers, those of the three earliest, and up to four nets above the earliest's
 # (two left the first reorder SRAM of r07 14 ps late on the routed wires).
 # Each parent is tried with the smallest leaf that meets the slew limit and with the largest, because
-# on a net high in the tree the largest leaf's input can slow the net more than it gains. Of the
-# parents on which a leaf meets the earliest register, the one with most launching registers wins,
-# then the one with least to spare, and the leaf takes the smallest size that still meets it. Taking
-# the first parent that met it put two reorder SRAMs 56 to 64 ps early in a trial of r08.
+# on a net high in the tree the largest leaf's input can slow the net more than it gains. The parent
+# that comes closest to the earliest register wins, a miss counting twice its amount, and the leaf
+# takes the smallest size that meets the register, or the one closest to it. The levels of the tree
+# are 20 to 50 ps apart here, and taking the first parent that met the register put two reorder
+# SRAMs 56 to 64 ps early in a trial of r08, which the skew limit cannot take.
 # The placement estimate put the SRAMs of r07 a median 17 ps earlier against their registers than
 # the routed wires did (up to 30 ps on a net high in the tree), so the choice aims 15 ps early, and
 # the ECO stage sets each leaf's size and threshold voltage on the extracted wires.
@@ -358,7 +359,7 @@ foreach sram $srams {
       lappend reach [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     }
     set offset [tcl::mathfunc::min {*}$reach]
-    set score [expr {$offset > 0 ? 100000 + $offset : -1000 * $on_parent - $offset}]
+    set score [expr {($offset > 0 ? 2 * $offset : -$offset) - 0.001 * $on_parent}]
     if {$best eq "" || $score < [lindex $best 2]} {
       set best [list $parent $offset $score $on_parent]
     }
@@ -371,14 +372,24 @@ foreach sram $srams {
   # The smallest size that meets the earliest register with the clock pin at 55 ps or less at SS,
   # so that the SRAM is not clocked earlier than it must be. On a net high in the tree the smallest
   # gate that met the register alone gave its SRAM 102 ps at SS.
+  set closest {}
   foreach size [dict get $sram_leaf_sizes $family] {
     $leaf swapMaster [$database findMaster $size]
     set offset [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     set slew [pin_slew $sram_pin slow]
-    if {$offset <= 0 && $slew <= $sram_clock_slew} {
+    if {$slew > $sram_clock_slew} {
+      continue
+    }
+    if {$offset <= 0} {
+      set closest [list $size $offset $slew]
       break
     }
+    if {$closest eq "" || $offset < [lindex $closest 1]} {
+      set closest [list $size $offset $slew]
+    }
   }
+  lassign $closest size offset slew
+  $leaf swapMaster [$database findMaster $size]
   if {$west} {
     lassign [$leaf getLocation] x y
     $leaf setPlacementStatus PLACED
