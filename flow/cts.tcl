@@ -290,11 +290,13 @@ puts "leaf clusters cut: $leaves_cut"
 # that comes closest to the earliest register wins, a miss counting twice its amount, and the leaf
 # takes the smallest size that meets the register, or the one closest to it. The levels of the tree
 # are 20 to 50 ps apart here, and taking the first parent that met the register put two reorder
-# SRAMs 56 to 64 ps early in a trial of r08, which the skew limit cannot take.
-# The placement estimate put the SRAMs of r07 a median 17 ps earlier against their registers than
-# the routed wires did (up to 30 ps on a net high in the tree), so the choice aims 15 ps early, and
-# the ECO stage sets each leaf's size and threshold voltage on the extracted wires.
-set sram_estimate_margin 15
+# SRAMs 56 to 64 ps early in a trial of r08, more than the skew limit allows.
+# A swapped leaf's nets lose their estimated wires until the next estimate, so every trial estimates
+# them again. In r07 the sizes were tried without it, which put the SRAMs a median 17 ps earlier than
+# the routed wires. Estimated in full, the first reorder SRAM's r07 leaf lands about 6 ps early, so
+# the choice aims 5 ps early, and the ECO stage sets each leaf's size and threshold voltage on the
+# extracted wires.
+set sram_estimate_margin 5
 set sram_leaf_fewest {BUF BUFx4_ASAP7_75t_SL ICG ICGx4_ASAP7_75t_SL}
 proc pin_slew {pin corner} {
   set worst 0
@@ -360,6 +362,8 @@ foreach sram $srams {
     }
     set offset [tcl::mathfunc::min {*}$reach]
     set score [expr {($offset > 0 ? 2 * $offset : -$offset) - 0.001 * $on_parent}]
+    puts [format "  %s on %s: %s ps from the earliest launching register at FF" [$sram getName] $parent \
+      [join [lmap value $reach {format %+.1f [expr {$value - $sram_estimate_margin}]}] " and "]]
     if {$best eq "" || $score < [lindex $best 2]} {
       set best [list $parent $offset $score $on_parent]
     }
@@ -375,6 +379,7 @@ foreach sram $srams {
   set closest {}
   foreach size [dict get $sram_leaf_sizes $family] {
     $leaf swapMaster [$database findMaster $size]
+    estimate_parasitics -placement
     set offset [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     set slew [pin_slew $sram_pin slow]
     if {$slew > $sram_clock_slew} {
@@ -390,6 +395,7 @@ foreach sram $srams {
   }
   lassign $closest size offset slew
   $leaf swapMaster [$database findMaster $size]
+  estimate_parasitics -placement
   if {$west} {
     lassign [$leaf getLocation] x y
     $leaf setPlacementStatus PLACED
