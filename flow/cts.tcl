@@ -287,16 +287,21 @@ puts "leaf clusters cut: $leaves_cut"
 # (two left the first reorder SRAM of r07 14 ps late on the routed wires).
 # Each parent is tried with the smallest leaf that meets the slew limit and with the largest, because
 # on a net high in the tree the largest leaf's input can slow the net more than it gains. The parent
-# that comes closest to the earliest register wins, a miss counting twice its amount, and the leaf
-# takes the smallest size that meets the register, or the one closest to it. The levels of the tree
-# are 20 to 50 ps apart here, and taking the first parent that met the register put two reorder
-# SRAMs 56 to 64 ps early in a trial of r08, more than the skew limit allows.
+# that misses the earliest register least wins, then the one with most launching registers, and the
+# leaf takes the smallest size that misses least. The tree levels are 10 to 35 ps apart at the SRAMs.
 # A swapped leaf's nets lose their estimated wires until the next estimate, so every trial estimates
 # them again. In r07 the sizes were tried without it, which put the SRAMs a median 17 ps earlier than
-# the routed wires. Estimated in full, the first reorder SRAM's r07 leaf lands about 6 ps early, so
-# the choice aims 5 ps early, and the ECO stage sets each leaf's size and threshold voltage on the
-# extracted wires.
+# the routed wires. Estimated in full, the first reorder SRAM's r07 leaf lands about 6 ps earlier than
+# on the routed wires, so the choice aims 5 ps early, and the ECO stage sets each leaf's size and
+# threshold voltage on the extracted wires.
 set sram_estimate_margin 5
+
+# How far a trial misses: late counts four times, since only a larger leaf can take that back, while
+# the ECO stage can delay a leaf by about 7 ps at FF with its threshold voltage, so up to 10 ps early
+# is no miss.
+proc sram_miss {offset} {
+  return [expr {$offset > 0 ? 4 * $offset : max(0, -$offset - 10)}]
+}
 set sram_leaf_fewest {BUF BUFx4_ASAP7_75t_SL ICG ICGx4_ASAP7_75t_SL}
 proc pin_slew {pin corner} {
   set worst 0
@@ -361,7 +366,7 @@ foreach sram $srams {
       lappend reach [expr {[clock_arrival_at $sram_pin fast] - $target + $sram_estimate_margin}]
     }
     set offset [tcl::mathfunc::min {*}$reach]
-    set score [expr {($offset > 0 ? 2 * $offset : -$offset) - 0.001 * $on_parent}]
+    set score [expr {[tcl::mathfunc::min {*}[lmap value $reach {sram_miss $value}]] - 0.001 * $on_parent}]
     puts [format "  %s on %s: %s ps from the earliest launching register at FF" [$sram getName] $parent \
       [join [lmap value $reach {format %+.1f [expr {$value - $sram_estimate_margin}]}] " and "]]
     if {$best eq "" || $score < [lindex $best 2]} {
@@ -385,11 +390,7 @@ foreach sram $srams {
     if {$slew > $sram_clock_slew} {
       continue
     }
-    if {$offset <= 0} {
-      set closest [list $size $offset $slew]
-      break
-    }
-    if {$closest eq "" || $offset < [lindex $closest 1]} {
+    if {$closest eq "" || [sram_miss $offset] < [sram_miss [lindex $closest 1]]} {
       set closest [list $size $offset $slew]
     }
   }
