@@ -130,8 +130,14 @@ puts [format "eco            latest core_clk register %.1f ps at SS, SRAM clock 
 
 # An SRAM clock pin at 55 ps at SS is at about 50 ps at TT, under the 60 ps that the clock report allows.
 set sram_clock_slew 55
+proc leaf_score {offset slow slew} {
+  global sram_clock_slew sram_fast_guard sram_skew_floor
+  return [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > -$sram_fast_guard ? 1000 + $offset : 0) +
+    ($slow < $sram_skew_floor ? 10 * ($sram_skew_floor - $slow) : 0) + $offset}]
+}
 set changed {}
 set resized 0
+set moved_parents {}
 foreach leaf [$block getInsts] {
   if {![string match *_ram_clock_leaf [$leaf getName]]} {
     continue
@@ -148,6 +154,7 @@ foreach leaf [$block getInsts] {
   set west [expr {[[$leaf getBBox] xMax] <= [[$sram getBBox] xMin]}]
   set east_edge [[$leaf getBBox] xMax]
   set best {}
+  set trials {}
   foreach size [dict get $sram_leaf_sizes $family] {
     foreach flavour {SL L R} {
       set size_master [$database findMaster [regsub {_SL$} $size _$flavour]]
@@ -162,10 +169,10 @@ foreach leaf [$block getInsts] {
       set offset [expr {[clock_arrival_at $sram_pin fast] - $target}]
       set slow [clock_arrival_at $sram_pin slow]
       set slew [pin_slew $sram_pin]
-      set score [expr {($slew > $sram_clock_slew ? 10000 + $slew : 0) + ($offset > -$sram_fast_guard ? 1000 + $offset : 0) +
-        ($slow < $sram_skew_floor ? 10 * ($sram_skew_floor - $slow) : 0) + $offset}]
+      set score [leaf_score $offset $slow $slew]
+      lappend trials [list [$size_master getName] $offset $score $slew $slow $room]
       if {$best eq "" || $score < [lindex $best 2]} {
-        set best [list [$size_master getName] $offset $score $slew $slow $room]
+        set best [lindex $trials end]
       }
     }
   }
@@ -181,6 +188,64 @@ foreach leaf [$block getInsts] {
   if {$chosen ne $master} {
     lappend changed $leaf {*}$room
     incr resized
+  }
+
+  # A leaf that no size brings in time moves up one net, to the input of its parent net's driver.
+  # The routed wire of that move is not known here, so each size's arrival is taken as on the old
+  # net less the driver's delay, with the wire from the driver to the leaf as before. The move is
+  # made with the size that scores best so, if that beats staying. In r07 three reorder SRAMs stayed
+  # 2 to 13 ps late at their largest leaf.
+  if {$offset > -$sram_fast_guard} {
+    set leaf_input [$leaf findITerm [expr {$family eq "ICG" ? "CLK" : "A"}]]
+    set parent_net [$leaf_input getNet]
+    set driver [[$parent_net getFirstOutput] getInst]
+    set driver_input [$driver findITerm A]
+    if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL" ||
+        [catch {list [clock_arrival_at [get_pins [$driver getName]/Y] fast] [clock_arrival_at [get_pins [$driver getName]/A] fast] \
+          [clock_arrival_at [get_pins [$driver getName]/Y] slow] [clock_arrival_at [get_pins [$driver getName]/A] slow]} arrivals]} {
+      puts "[$leaf getName]: no net above [$parent_net getName], stays late"
+      continue
+    }
+    lassign $arrivals output_fast input_fast output_slow input_slow
+    set moved {}
+    foreach trial $trials {
+      lassign $trial trial_master trial_offset trial_score trial_slew trial_slow trial_room
+      set trial_offset [expr {$trial_offset - ($output_fast - $input_fast)}]
+      set trial_slow [expr {$trial_slow - ($output_slow - $input_slow)}]
+      set trial_score [leaf_score $trial_offset $trial_slow $trial_slew]
+      if {$moved eq "" || $trial_score < [lindex $moved 2]} {
+        set moved [list $trial_master $trial_offset $trial_score $trial_slew $trial_slow $trial_room]
+      }
+    }
+    set above [$driver_input getNet]
+    if {[lindex $moved 2] < $score} {
+      lassign $moved moved_master moved_offset moved_score moved_slew moved_slow moved_room
+      $leaf swapMaster [$database findMaster $moved_master]
+      if {$west} {
+        $leaf setPlacementStatus PLACED
+        $leaf setLocation [expr {$east_edge - [[$leaf getMaster] getWidth]}] [lindex [$leaf getLocation] 1]
+        $leaf setPlacementStatus FIRM
+      }
+      foreach net [list $parent_net $above] {
+        dict set held $net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+      }
+      $leaf_input disconnect
+      $leaf_input connect $above
+      foreach net [list $parent_net $above] {
+        $net setDoNotTouch [dict get $held $net]
+      }
+      lappend moved_parents $parent_net
+      if {$chosen eq $master} {
+        incr resized
+      }
+      lappend changed $leaf {*}$moved_room
+      puts [format "%s: moved from %s to %s as %s, estimated at %+.1f ps from its earliest launching register at FF and at %.1f ps at SS" \
+        [$leaf getName] [$parent_net getName] [$above getName] $moved_master $moved_offset $moved_slow]
+    } else {
+      puts [format "%s: stays on %s, best on %s estimated at %+.1f ps at FF and %.1f ps at SS" \
+        [$leaf getName] [$parent_net getName] [$above getName] [lindex $moved 1] [lindex $moved 4]]
+    }
   }
 }
 
@@ -409,6 +474,11 @@ if {[llength $changed]} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+  foreach net $moved_parents {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
