@@ -192,8 +192,9 @@ foreach leaf [$block getInsts] {
 
   # A leaf that no size brings in time moves up one net, to the input of its parent net's driver.
   # The routed wire of that move is not known here, so each size's arrival is taken as on the old
-  # net less the driver's delay, with the wire from the driver to the leaf as before. The move is
-  # made with the size that scores best so, if that beats staying. In r07 three reorder SRAMs stayed
+  # net less the driver's delay and less 10 ps: on r07's routed wires the first reorder SRAM, moved
+  # so, came out 9.9 ps earlier at FF and 10.2 ps at SS than the driver's delay alone gave. The move
+  # is made with the size that scores best, if that beats staying. In r07 three reorder SRAMs stayed
   # 2 to 13 ps late at their largest leaf.
   if {$offset > -$sram_fast_guard} {
     set leaf_input [$leaf findITerm [expr {$family eq "ICG" ? "CLK" : "A"}]]
@@ -210,8 +211,8 @@ foreach leaf [$block getInsts] {
     set moved {}
     foreach trial $trials {
       lassign $trial trial_master trial_offset trial_score trial_slew trial_slow trial_room
-      set trial_offset [expr {$trial_offset - ($output_fast - $input_fast)}]
-      set trial_slow [expr {$trial_slow - ($output_slow - $input_slow)}]
+      set trial_offset [expr {$trial_offset - ($output_fast - $input_fast) - 10}]
+      set trial_slow [expr {$trial_slow - ($output_slow - $input_slow) - 10}]
       set trial_score [leaf_score $trial_offset $trial_slow $trial_slew]
       if {$moved eq "" || $trial_score < [lindex $moved 2]} {
         set moved [list $trial_master $trial_offset $trial_score $trial_slew $trial_slow $trial_room]
