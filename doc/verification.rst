@@ -118,8 +118,8 @@ reset_xcheck.sh       no control output is unknown after the resets    the reset
                       are released, four-state Icarus simulation of    framing state removed
                       the synthesized netlist
 clock_report.tcl      core_clk and fetch_clk skew and insertion,       a fetch_clk leaf buffer
-                      lane_clk insertion to the launch flops and the   shrunk and moved across
-                      tx_lclk pins, tx_lclk lane-to-lane skew, the     the core
+                      lane_clk insertion to the launch flops and the   swapped to a delay cell
+                      tx_lclk pins, tx_lclk lane-to-lane skew, the     and moved across the core
                       worst clock-pin slew of each clock at SS, TT
                       and FF (at most 60 ps at TT), each corner in a
                       session of its own

@@ -1,5 +1,7 @@
-# deliberate test bug: the fetch_clk leaf buffer with the most sinks is downsized and moved to the
-# far side of the block, so its sinks see a long detour
+# deliberate test bug: the fetch_clk leaf buffer with the most sinks is swapped to a delay cell and
+# moved to the far side of the block, so its sinks see a long detour
+# The parasitics stay those of the clean layout, so the swap alone makes the fault. With BUFx2 the
+# fetch_clk skew of run r08 rose only to 69.3 ps, under its 80 ps, and the clock-pin slew failed instead.
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/4_cts.odb"}]
 read_db $database
 set block [ord::get_db_block]
@@ -42,9 +44,9 @@ if {$leaf eq "NULL"} {
 
 lassign [$leaf getLocation] x y
 set far_x [expr {[$core xMax] - ($x - [$core xMin]) - [[$leaf getMaster] getWidth]}]
-puts "[$leaf getName] ([[$leaf getMaster] getName], $best_sinks sinks) moved from [expr {$x / 1000.0}] to [expr {$far_x / 1000.0}] um as BUFx2_ASAP7_75t_R"
+puts "[$leaf getName] ([[$leaf getMaster] getName], $best_sinks sinks) moved from [expr {$x / 1000.0}] to [expr {$far_x / 1000.0}] um as HB1xp67_ASAP7_75t_R"
 $leaf setDoNotTouch 0
-$leaf swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+$leaf swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 $leaf setPlacementStatus PLACED
 $leaf setLocation $far_x $y
 
