@@ -7,7 +7,7 @@ configured over the register ring on the north edge, and drives the panel PHY
 over four byte lanes with forwarded clocks on the east edge. The PHY PLL's
 keep-out takes the south-east corner. The block is integrated as a black box
 from the views below, and everything that the top level has to respect at the
-block's boundary is given here. Figures are from run r05 unless a table says
+block's boundary is given here. Figures are from run r08 unless a table says
 otherwise.
 
 Views
@@ -109,16 +109,16 @@ Clocks
 All functional clocks are asynchronous to each other. Every crossing between
 them is inside the block and synchronized there, and no combinational path
 joins two clocks through the block. The tree paths below are the models'
-clock tree path arcs, early to late.
+clock tree path arcs for the rising edge, early to late.
 
 =============  ==========================  ========  =======================  =================  =================
 clock          pin                         period    relation                 tree path SS (ps)  tree path FF (ps)
 =============  ==========================  ========  =======================  =================  =================
-core_clk       west, M6, y = 119.888 um    1.000 ns  main clock               239 to 315         152 to 202
-fetch_clk      west, M6, y = 120.656 um    1.250 ns  asynchronous             155 to 205         98 to 132
-lane_clk       south, M7, x = 122.832 um   3.200 ns  asynchronous, PHY PLL    135 to 252         90 to 164
-ring_clk       north, M7, x = 39.824 um    10.0 ns   asynchronous             132 to 152         83 to 92
-scan_clk       west, M6, y = 3.984 um      10.0 ns   shift mode only          144 to 368         98 to 252
+core_clk       west, M6, y = 119.888 um    1.000 ns  main clock               226 to 289         142 to 187
+fetch_clk      west, M6, y = 120.656 um    1.250 ns  asynchronous             163 to 192         102 to 124
+lane_clk       south, M7, x = 122.832 um   3.200 ns  asynchronous, PHY PLL    131 to 245         87 to 166
+ring_clk       north, M7, x = 39.824 um    10.0 ns   asynchronous             134 to 145         84 to 92
+scan_clk       west, M6, y = 3.984 um      10.0 ns   shift mode only          307 to 437         190 to 272
 tx_lclk0 to 3  east, M6, one a lane        3.200 ns  forwarded from lane_clk  see below          see below
 =============  ==========================  ========  =======================  =================  =================
 
@@ -154,13 +154,13 @@ so, the ten wires of a lane are best routed together. The 10 ps uncertainty
 is the block's own value for a forwarded clock (the timing constraints
 document, section Lane output window). Note that the model's data and clock
 arcs of one lane share no common path, so a top-level derate on them widens
-the window by about 5% of 210 ps on each side at SS. The model therefore
+the window by about 5% of 195 ps on each side at SS. The model therefore
 serves the PHY's capture, and the 50 ps window stays with the figures below.
 
 Lane skew
 ~~~~~~~~~
 
-Run r05, final database, with the parasitics that the sign-off command
+Run r08, final database, with the parasitics that the sign-off command
 extracted, one corner in each session (``make lane-skew``). The insertion is
 the late arrival of lane_clk's rising edge at the tx_lclk pin. A change is
 the arrival of tx_d or tx_v at its pin less the arrival of tx_lclk at its pin,
@@ -170,44 +170,44 @@ negative before the edge.
 ====  ======  ==============  =============  ===========
 lane  corner  insertion (ps)  earliest (ps)  latest (ps)
 ====  ======  ==============  =============  ===========
-0     SS      230.1           -11.2          18.7
-1     SS      229.8           -11.6          13.0
-2     SS      230.1           -11.3          13.1
-3     SS      230.0           -11.4          14.0
-0     FF      145.2           -8.3           7.0
-1     FF      144.5           -8.3           4.7
-2     FF      144.8           -8.3           4.8
-3     FF      145.5           -8.5           5.0
+0     SS      217.3           -4.0           20.0
+1     SS      217.1           -4.2           27.1
+2     SS      216.9           -5.2           26.0
+3     SS      216.9           -4.8           18.3
+0     FF      135.9           -3.0           9.5
+1     FF      135.4           -3.3           12.7
+2     FF      135.6           -4.3           11.5
+3     FF      136.0           -3.7           8.6
 ====  ======  ==============  =============  ===========
 
-The four tx_lclk pins lie within 0.3 ps of each other at SS and 1.0 ps at FF,
+The four tx_lclk pins lie within 0.4 ps of each other at SS and 0.6 ps at FF,
 against the limit of 150 ps.
 
 The timing models give each lane's window as its tx_d and tx_v arcs from
 lane_clk less its tx_lclk arc, at a 5 fF pin load (``make liberty-window``,
-the models of run r05). The table compares them with the lane skew above.
+the models of run r08). The table compares them with the lane skew above.
 
 ====  ======  ===============  ===============  ===================
 lane  corner  model (ps)       lane skew (ps)   model less lane
                                                 skew (ps)
 ====  ======  ===============  ===============  ===================
-0     SS      0.0 to 8.3       -11.2 to 18.7    +11.2, -10.4
-1     SS      -0.2 to 3.0      -11.6 to 13.0    +11.4, -10.0
-2     SS      -0.1 to 3.0      -11.3 to 13.1    +11.2, -10.1
-3     SS      -0.2 to 3.9      -11.4 to 14.0    +11.2, -10.1
-0     TT      -0.4 to 4.2      not measured
-1     TT      -0.4 to 0.7      not measured
-2     TT      -0.4 to 0.8      not measured
-3     TT      -0.6 to 1.2      not measured
-0     FF      -1.9 to 1.6      -8.3 to 7.0      +6.4, -5.4
-1     FF      -1.8 to -0.6     -8.3 to 4.7      +6.5, -5.3
-2     FF      -2.0 to -0.5     -8.3 to 4.8      +6.3, -5.3
-3     FF      -2.1 to -0.3     -8.5 to 5.0      +6.4, -5.3
+0     SS      7.0 to 10.5      -4.0 to 20.0     +11.0, -9.5
+1     SS      6.7 to 17.3      -4.2 to 27.1     +10.9, -9.8
+2     SS      5.7 to 16.2      -5.2 to 26.0     +10.9, -9.8
+3     SS      6.0 to 8.9       -4.8 to 18.3     +10.8, -9.4
+0     TT      5.3 to 6.6       not measured
+1     TT      5.0 to 11.3      not measured
+2     TT      4.0 to 10.1      not measured
+3     TT      4.4 to 5.5       not measured
+0     FF      3.2 to 4.6       -3.0 to 9.5      +6.2, -4.9
+1     FF      2.8 to 7.6       -3.3 to 12.7     +6.1, -5.1
+2     FF      1.8 to 6.4       -4.3 to 11.5     +6.1, -5.1
+3     FF      2.4 to 3.6       -3.7 to 8.6      +6.1, -5.0
 ====  ======  ===============  ===============  ===================
 
-The model's window is narrower by 10 to 11 ps on each side at SS and 5 to 6.5
-ps at FF, close to 5% of the tx_lclk insertion at each corner. That is the
-early and late derate of the sign-off constraints, which the lane skew
+The model's window is narrower by 9.4 to 11.0 ps on each side at SS and 4.9
+to 6.2 ps at FF, close to 5% of the tx_lclk insertion at each corner. That is
+the early and late derate of the sign-off constraints, which the lane skew
 applies beyond the shared path and the model writer sets aside. No run has
 separated this from other differences, such as the lane_clk input slew that
 the model assumes. The 50 ps window is therefore judged on the lane skew,
@@ -219,7 +219,7 @@ Pin order
 The lanes sit on the east edge in the PHY's lane order, lane 0 to the north.
 Each lane's pins are 1.152 um apart with tx_lclk in the middle on M6, and
 tx_rdy at the north end of the group. ``make pin-order`` writes the table
-from the final database. Run r05:
+from the final database. Run r08:
 
 .. list-table:: East-edge pins, north to south
    :header-rows: 1
@@ -497,7 +497,7 @@ from the final database. Run r05:
 
 The other edges hold the AXI, scan, clock and reset pins on the west edge,
 the ring on the north edge, and lane_clk and lane_rst_n on the south edge
-just west of the keep-out. Run r05:
+just west of the keep-out. Run r08:
 
 .. list-table:: Pins of the other edges, along each edge (y on the west edge, x on the north and south edges)
    :header-rows: 1
@@ -666,11 +666,11 @@ VSS     M9     2.28, 23.88, 45.48, 67.08, 88.68, 110.28, 131.88, 153.48
 ======  =====  ==========================================================
 
 The static drop inside the block, with ideal supplies on the M9 straps, was
-1.30% (9.1 mV, VSS; VDD 1.27%) at 70.4 mW, the workload's power at TT (run
-r05, sign-off ir and power). The SRAMs count at their stated
+1.16% (8.1 mV, VSS; VDD 1.12%) at 70.2 mW, the workload's power at TT (run
+r08, sign-off ir and power). The SRAMs count at their stated
 powers, so the figure is an estimate. The limit of 2.5% per rail holds for
 the block and the top-level grid together, because their drops add. The top
-level may therefore drop at most 1.20% up to the straps.
+level may therefore drop at most 1.34% up to the straps.
 
 Resets
 ------
@@ -710,22 +710,25 @@ The register map is in the interface description, section Registers.
 Scan
 ----
 
-Scan is full, in eight chains stitched by location after placement, each
-from scan_in[n] to scan_out[n] on the west edge. A chain passes from one clock
-tree to another only through a DLLx1 lockup latch. The lengths below are from
-a walk of the final netlist of run r05 (``scripts/scan_chains.tcl``).
+Scan is full, in eight chains, each from scan_in[n] to scan_out[n] on the
+west edge. The chains are stitched by location after placement and again by
+whole clock leaves after the clock trees, with the domains in one order, so
+chains 0 to 5 stay within core_clk. A chain passes from one clock tree to
+another only through a lockup latch, DLLx1 as inserted, and the tree repair
+sized two of the four up to DLLx2. The lengths below are from a walk of the
+final netlist of run r08 (``scripts/scan_chains.tcl``).
 
 =====  =========  ===============  ==========
 chain  flops      lockup latches   polarity
 =====  =========  ===============  ==========
-0      1,353      1                inverting
-1      1,353      2                inverting
-2      1,353      2                inverting
-3      1,353      2                inverting
-4      1,353      1                inverting
-5      1,353      2                inverting
-6      1,353      2                inverting
-7      1,354      2                not inverting
+0      1,353      0                inverting
+1      1,353      0                inverting
+2      1,354      0                not inverting
+3      1,353      0                inverting
+4      1,353      0                inverting
+5      1,353      0                inverting
+6      1,353      1                inverting
+7      1,353      3                inverting
 =====  =========  ===============  ==========
 
 Shifting needs scan_mode and scan_en at 1 and scan_clk at up to 100 MHz,
