@@ -409,18 +409,19 @@ arrive no later at FF than the earliest register that launches into its
 inputs. Its leaf (the slice gate's copy for the six gated line SRAMs, a
 buffer for the others) sits in a site reserved beside the clock pin at the
 grid stage and is fixed there. The clock tree stage hangs it from a net of
-the register tree, chosen on the placement estimate to land 15 ps before
-that register at FF, because the estimate put the SRAMs of run r07 a median
-17 ps early against the routed wires. On the extracted wires the ECO stage
-then sets the leaf's size and threshold voltage, so that the clock pin
+the register tree, chosen on the placement estimate to land 5 to 15 ps
+before that register at FF, because the estimate came within 9.4 ps of
+the routed wires for every SRAM of run r08. On the extracted wires the ECO stage then
+sets the leaf's size and threshold voltage, so that the clock pin
 arrives at least 2 ps before that register at FF, no earlier at SS than the
 latest core_clk register less 56 ps (the 60 ps skew limit less 4 ps for the
 difference between the flow's extraction and sign-off's), and with at most
 55 ps of slew at SS. Of the leaves that meet all three, the one that brings
-the SRAM earliest at FF is kept, for hold at its inputs. On run r07's routed
-wires the inputs of the first reorder SRAM, slice 0's green line SRAM and
-slice 0's rate buffer had 113 to 197 ps of setup slack at SS, so an earlier
-clock costs little there. The other nine were not read.
+the SRAM earliest at FF is kept, for hold at its inputs. A leaf that no size
+brings in time moves up one net, to the input of its parent net's driver.
+On run r07's routed wires the inputs of the first reorder SRAM, slice 0's
+green line SRAM and slice 0's rate buffer had 113 to 197 ps of setup slack
+at SS, so an earlier clock costs little there. The other nine were not read.
 
 Floorplan
 ---------

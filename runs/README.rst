@@ -99,3 +99,14 @@ sits beside this table.
      - 0
      - 0 deck, 0 router
      - r07_release_1_1.rst
+   * - r08
+     - d90d2ce
+     - GDS and full sign-off, from an empty build folder: make signoff failed on the committed views and stale pending rows, every own check passed; release run SIGNOFF PASS
+     - 81,685
+     - 38,323
+     - +12.9 (func, SS)
+     - 0 (func)
+     - +7.5 ps at FF
+     - 0
+     - 0 deck, 0 router
+     - r08_release_1_1.rst
