@@ -12,7 +12,7 @@ core_clk at SS (0.63 V, 100 C).
 
 ![final layout of run r08, fill hidden](runs/r08_final.png)
 
-**Status: signed off, release 1.1 (run r08).** Run r08 built the block
+**Status: signed off, release 1.1 (commit 36fe4d9, run r08).** Run r08 built the block
 from an empty build folder with the flow of commit d90d2ce (synthesis to
 GDS, the ECO stage included; the clock tree stage was started five times
 on the same placed database, runs/r08_release_1_1.rst). `make signoff
@@ -25,7 +25,7 @@ names. The models were committed from r08, the pending list was emptied and
 the fault made stronger, and `signoff run signoff/dsc_link.toml --release`
 on the same layout then gave SIGNOFF PASS (31 checks passed, among them
 rebuilt, faults and record; frozen, antenna and levels not applicable).
-Release 1.1 is the commit that carries this record, with the figures that
+Release 1.1 is commit 36fe4d9: the flow of d90d2ce with the figures that
 the run recorded, its views and its documents. Release 1.0 (commit 270705a,
 run r05) is the previous release. The SRAMs have typical timing views only,
 so paths through them, their power and the IR drop rest on estimates.
