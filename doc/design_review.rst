@@ -234,3 +234,82 @@ R1 to R5 are the findings.
      - One script tags every hold-repair cell of a final layout by endpoint
        class and gives count and area, run on release 1.0 first.
      - hold-cell class tables of release 1.0 and 1.1 in the run record
+
+Release 1.2
+-----------
+
+The section of the specification on the dropped-frame count and its ECO was
+read by one more reviewer, who had the requirements, the plan and the design
+as released in 1.1. Rows E1 to E5 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - cfg_request falls at the copy, and the ring side counts the frame
+       start two to three ring_clk edges after the core state reaches TAKEN,
+       so a drop flag held beside the request reads 0 at the count. Held
+       longer, a second drop of a short frame, decided while the first
+       handshake is still in TAKEN, shares one count with the first.
+     - serious
+     - The frame control sets drop_pending at the decision. The configuration
+       shadow loads it into core_drop as its core state leaves IDLE
+       (drop_taken), which clears drop_pending, and holds core_drop until it
+       sees the ring state TAKEN. A second drop waits in drop_pending for the
+       next copy.
+     - bench cases of one drop and of back-to-back drops of short frames,
+       each followed by a read of DROPPED
+   * - E2
+     - With DROPPED at 3 and the drop bit at 1, a core reset that clears the
+       bit inside the setup window of the counting ring_clk edge lets the
+       three count flops take a changing input. 011 to 100 changes every bit,
+       so any of eight values can settle.
+     - serious
+     - core_drop reaches ring_clk through a two-flop synchronizer
+       (u_drop_sync) and is loaded at least four ring_clk edges before the
+       count. Under a core reset the synchronizer resolves to 0 or 1 at the
+       count, so DROPPED takes its old value or one more.
+     - crossings check of the ECO sign-off configuration (dsc_link_eco1)
+       with the synchronizer entry u_config_shadow.core_drop, and the
+       bench's reset sweep across the handshake
+   * - E3
+     - The only existing registers whose next state changes are
+       ring_out_data[3:1]. Copied whole under new names, their fan-in cones
+       bring a second copy of the 18-register read multiplexer into the
+       patch, which then reaches the 100-cell target, and removing the old
+       gates does not lower the count of added cells.
+     - serious
+     - Each of ring_out_data[3:1] takes one AND-OR gate that adds its DROPPED
+       bit under a STATUS read decode, the least logic that keeps the netlist
+       equivalent. New registers take their cones from the resynthesized
+       netlist, and the patch's cell count is stated before the ECO runs.
+     - the ECO configuration's cells_added goal and its equivalence check
+   * - E4
+     - Sign-off's lock requires each configuration to include the locked
+       limits file of its own name, and only dsc_link's was locked. Named
+       dsc_link instead, the ECO would share run table rows, pending keys
+       and views with the frozen configuration, and the views of one would
+       fail the other's rebuilt check.
+     - serious
+     - dsc_link_eco1.limits.toml is locked and includes dsc_link's limits
+       unchanged. The configuration dsc_link_eco1 has its own record rows,
+       build and views folders (build/eco1, views/eco1) and [[rebuilt]]
+       entries.
+     - the lock check, and both configurations' record and rebuilt checks in
+       make signoff
+   * - E5
+     - The bench already has twelve runs, the most that sign-off takes, all
+       runs together must stay under 40 seconds, and the bench may not reach
+       inside the design, so a reset at every core_clk offset of a handshake
+       of 10 to 13 ring_clk cycles cannot be a run of its own.
+     - serious
+     - The reset sweep joins an existing run. It steps each reset one
+       ring_clk cycle at a time across the handshake, with a drop in flight
+       and a random core_clk phase.
+     - the reset sweep inside an existing bench run

@@ -737,6 +737,33 @@ resets inactive, so the reset pins do not disturb the chains. scan_in and
 scan_out have 4.0 ns budgets on scan_clk. Capture is not a sign-off mode, so
 capture timing at speed is not covered by the views.
 
+Release 1.2
+-----------
+
+Release 1.2 adds DROPPED to STATUS (0x01) in bits 3:1, the number of frames
+that the core has dropped as incomplete, modulo 8. Releases 1.0 and 1.1 read
+0 there. After a frame drop, DROPPED steps in the same ring_clk cycle as the
+frames-started count in bits 7:4. A ring reset clears both counts, and the
+core, fetch and lane resets keep them. The register map and each reset's
+effect on a drop are in the interface description, section Registers.
+
+Release 1.2 is a functional ECO on the routed database of release 1.1. The
+pins, pin order, outline, power grid and clock trees are those of release
+1.1, and the ECO's sign-off configuration (dsc_link_eco1) holds them to
+release 1.1's final database. The ECO places its new cells in free sites,
+hangs its new flops on existing clock leaves and routes only the changed nets
+again.
+
+The ECO adds one crossing inside the block, from core_clk to ring_clk: the
+drop bit of the configuration shadow (u_config_shadow.core_drop) passes
+through a two-flop synchronizer (u_config_shadow.u_drop_sync) without reset.
+The bit is held from the copy request until the ring side has counted the
+frame start. Like the other crossings, it needs no constraint at the top
+level.
+
+The hand-off views of release 1.2 are built from the ECO'd layout and kept
+under ``views/eco1/``, while ``views/`` keeps those of release 1.1.
+
 Open items
 ----------
 

@@ -51,7 +51,11 @@ are committed.
 address  name         type  reset      meaning
 =======  ===========  ====  =========  ==========================================
 0x00     ID           RO    0xD5       block identity
-0x01     STATUS       RO    0x00       bit 0 APPLIED, bits 7:4 frames started mod 16
+0x01     STATUS       RO    0x00       bit 0 APPLIED, bits 3:1 DROPPED (frames
+                                       dropped as incomplete, mod 8), bits 7:4
+                                       frames started mod 16. Both counts are
+                                       reset by a ring reset only. Releases 1.0
+                                       and 1.1 read 0 in bits 3:1.
 0x02     WIDTH        RW    7          W / 192, 1 to 7
 0x03     HEIGHT_LO    RW    0xD8       H / 2, bits 7:0 (1496 at reset)
 0x04     HEIGHT_HI    RW    0x05       H / 2, bits 10:8, 1 to 1496
@@ -64,7 +68,22 @@ address  name         type  reset      meaning
 0x1F     COMMIT       WO               any write commits the staging set
 =======  ===========  ====  =========  ==========================================
 
-Threshold Tk resets to 384(k + 1). STATUS bits 3:1 read 0, and STATUS reads
-0x00 after a ring reset. COMMIT and the other addresses read 0 and ignore
-writes. A staging register reads back the value written, even when it is out
-of range.
+Threshold Tk resets to 384(k + 1). STATUS reads 0x00 after a ring reset.
+COMMIT and the other addresses read 0 and ignore writes. A staging register
+reads back the value written, even when it is out of range.
+
+A frame start that drops an incomplete frame (the specification, section
+Frames) steps DROPPED and the frames-started count in the same ring_clk cycle,
+so a STATUS read returns both counts from before the step or both from after
+it. DROPPED never steps without the frames-started count. A drop is counted at
+most once, and never without a drop. The resets act on the counts as follows:
+
+- A ring reset clears both counts. A frame start whose snapshot copy overlaps
+  the ring reset is counted in both counts after the reset ends, or in
+  neither.
+- A core reset keeps both counts. A core reset between a drop and the count
+  of its frame start may lose that drop, so DROPPED then reads its old value
+  or one more, never any other value.
+- A fetch reset keeps both counts. A fetch reset in mid-frame leaves the
+  frame incomplete, so the next frame start counts a drop.
+- A lane reset keeps both counts.

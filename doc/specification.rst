@@ -22,19 +22,19 @@ Overview
         -> slice encoder 1 -+-> link packer -> link FIFO -> lane stages -> tx_* (lane_clk)
    ring_in (ring_clk) -> ring node -> staging -> committed snapshot -> core configuration
 
-======================  ==========  ===============================================
-unit                    clock       function
-======================  ==========  ===============================================
-input FIFO              fetch, core 8 entries of 130 bits, Gray-coded pointers
-delta decoder           core        one block every 8 cycles, frame control
-reorder buffer          core        four 256x128 SRAMs, two tile rows in ping-pong
-slice encoder (2)       core, gated prediction, quantization, history, size coding,
-                                    bit packer, rate control, 256x64 rate buffer
-link packer             core, lane  packets, CRC-16, link FIFO, lane side
-lane output stage (4)   lane        launch flops and forwarded-clock driver
-ring node               ring, core  register ring, staging, commit, snapshot
-clock and reset cells   all         clock muxes, reset synchronizers, clock gates
-======================  ==========  ===============================================
+======================  ============  ===============================================
+unit                    clock         function
+======================  ============  ===============================================
+input FIFO              fetch, core   8 entries of 130 bits, Gray-coded pointers
+delta decoder           core          one block every 8 cycles, frame control
+reorder buffer          core          four 256x128 SRAMs, two tile rows in ping-pong
+slice encoder (2)       core, gated   prediction, quantization, history, size coding,
+                                      bit packer, rate control, 256x64 rate buffer
+link packer             core, lane    packets, CRC-16, link FIFO, lane side
+lane output stage (4)   lane          launch flops and forwarded-clock driver
+ring node               ring, core    register ring, staging, commit, snapshot
+clock and reset cells   all           clock muxes, reset synchronizers, clock gates
+======================  ============  ===============================================
 
 Frame geometry
 --------------
@@ -165,7 +165,7 @@ inserted at the front (pixel 2 at index 0, pixel 1 at 1, pixel 0 at 2) and
 every older entry moves down three places. Entries that move past N - 1 are
 evicted.
 
-Source pixel i hits entry j when the largest component error |x_i - h_j| is
+Source pixel i hits entry j when the largest component error \|x_i - h_j\| is
 at most r, with r from the group's QP. The pixel's index is the lowest j that
 it hits. A group may use the history when all three pixels hit, and each pixel
 then reconstructs to its entry. The zero entries of frame start are valid
@@ -343,22 +343,72 @@ committed snapshot. At frame start the core copies the committed snapshot
 under a lock: it requests the copy, the ring side acknowledges with the
 snapshot frozen, and a commit that arrives meanwhile waits until the core
 releases the lock. STATUS.APPLIED is set when a frame has started with the
-last commit and cleared by the next commit.
+last commit and cleared by the next commit. The ring side counts a frame start
+in STATUS bits 7:4 when it sees the core take the snapshot.
+
+Dropped-frame count
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds DROPPED in STATUS bits 3:1, the number of frames that the
+core has dropped as incomplete, modulo 8. Releases 1.0 and 1.1 read 0 there.
+
+A drop is the frame control's decision, at a frame start, that the open frame
+is incomplete (after a fetch reset, or after an input that stopped in
+mid-frame). Every drop is followed by the configuration copy of the new frame.
+The frame control sets a drop-pending bit (drop_pending) at the decision. The
+configuration shadow loads it into its drop bit (core_drop) when its core
+state leaves IDLE for the copy request (drop_taken), and this clears
+drop_pending. core_drop is loaded together with the LOCKED core state and
+holds its value until the core side sees the ring state TAKEN, which shows
+that the ring side has counted the frame start. A drop decided while the
+previous copy's handshake is still running waits in drop_pending until the
+core state is back at IDLE, so a frame start carries at most one drop.
+
+core_drop reaches ring_clk through a two-flop synchronizer (dsc_sync
+u_drop_sync), which has no reset, like the synchronizer of the core state.
+The ring side counts the frame start at least four ring_clk edges after
+core_drop is loaded, so the synchronized bit has settled by then. In the
+cycle in which it counts the frame start, the ring side adds the synchronized
+bit to DROPPED. After a drop, DROPPED and the frames-started count therefore
+step in the same ring_clk cycle, and DROPPED never steps alone.
+
+DROPPED resets to 0 on a ring reset, as the frames-started count does, and
+keeps its value through the core, fetch and lane resets. Whatever the resets
+do, a drop is counted at most once, and never without a drop. A drop is in
+flight from the decision until the ring side counts its frame start.
+
+=======  ============  ==================================================
+reset    DROPPED       drop in flight
+=======  ============  ==================================================
+core     kept          drop_pending and core_drop are cleared. If the
+                       ring side still counts the frame start, the
+                       synchronizer gives it 0 or 1, so the drop is
+                       counted or lost, and DROPPED takes its old value
+                       or one more.
+ring     cleared to 0  A frame start that the ring side takes during the
+                       reset is counted neither in DROPPED nor in frames
+                       started. A drop whose frame start is taken after
+                       the reset ends is counted in the new value.
+fetch    kept          none. A fetch reset in mid-frame leaves the open
+                       frame incomplete, which causes the next frame's
+                       drop.
+lane     kept          none
+=======  ============  ==================================================
 
 Clocks and modes
 ----------------
 
-==========  ============  =======  =============  ====================================
-clock       port          period   edge           relation
-==========  ============  =======  =============  ====================================
-core_clk    core_clk      1.000 ns west           main clock
-fetch_clk   fetch_clk     1.250 ns west           asynchronous to core_clk
-lane_clk    lane_clk      3.200 ns south          asynchronous to core_clk, beside the
-                                                  PLL keep-out
-ring_clk    ring_clk      10.0 ns  north          asynchronous to all
-scan_clk    scan_clk      10.0 ns  west           shift mode only
-tx_lclk0-3  tx_lclk[3:0]  3.200 ns east           generated from lane_clk at the ports
-==========  ============  =======  =============  ====================================
+==========  ============  ========  =====  ====================================
+clock       port          period    edge   relation
+==========  ============  ========  =====  ====================================
+core_clk    core_clk      1.000 ns  west   main clock
+fetch_clk   fetch_clk     1.250 ns  west   asynchronous to core_clk
+lane_clk    lane_clk      3.200 ns  south  asynchronous to core_clk, beside the
+                                           PLL keep-out
+ring_clk    ring_clk      10.0 ns   north  asynchronous to all
+scan_clk    scan_clk      10.0 ns   west   shift mode only
+tx_lclk0-3  tx_lclk[3:0]  3.200 ns  east   generated from lane_clk at the ports
+==========  ============  ========  =====  ====================================
 
 The sign-off modes are func and shift. In shift, scan_mode and scan_en are 1,
 and a clock mux at the root of each domain selects scan_clk, so every register
@@ -552,3 +602,50 @@ and 7,287 hold buffers added later.
 The RTL and the outline are frozen from the first full pass to GDS on. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, given in its commit.
+
+Release 1.2 build
+-----------------
+
+Release 1.2 is built as a functional ECO on the routed database of release
+1.1, so the pins, outline, floorplan, power grid and clock trees stay as they
+are. The RTL, testbench, reference model, cases, constraints and flow scripts
+of release 1.1 are not changed, and make rebuilds release 1.1's database from
+them with the frozen flow. Every change for release 1.2 is a patch in eco/,
+which make applies to a copy of the sources (``make eco-src`` writes it into
+build/eco1/src).
+
+The ECO is a scripted stage of its own, which make signoff runs on the
+rebuilt database after the frozen flow:
+
+#. The patched RTL is synthesized with the frozen synthesis settings, and the
+   registers whose next state differs are found by comparing the two
+   netlists register by register.
+#. New registers take their fan-in cones from the resynthesized netlist. A
+   changed existing register gets the least logic at its input that makes
+   the netlist equivalent to the patched RTL. Each of ring_out_data[3:1]
+   takes one AND-OR gate that adds its DROPPED bit under a STATUS read
+   decode, instead of a copy of the read multiplexer. Gates left without
+   loads are removed, and the cell count of the patch is stated before the
+   ECO runs.
+#. New flops are scan flops, clocked from the nearest leaf of their own
+   clock tree and stitched into that leaf's chain. The scan-hop bounds of
+   the flow SDC are written again from the new stitch.
+#. New cells go into free sites beside their logic, with every unchanged
+   cell locked.
+#. The changed nets are routed incrementally, and hold and slew are repaired
+   on the extracted wires.
+#. Fill and GDS follow.
+
+The ECO has its own sign-off configuration, dsc_link_eco1, whose locked
+limits include those of release 1.1 unchanged. Its frozen set is release
+1.1's final database: the ports, pin shapes and pin order, the outline, the
+supply layers M8 and M9, the clock trees apart from the new sinks, and the
+placement of every unchanged cell. Its own targets are at most 100 cells
+added, no unchanged cell moved or removed except gates left without loads,
+and a report of the nets rerouted. Every target of release 1.1, its own
+release targets included, must still be met on the ECO'd layout. Equivalence
+is proved against the resynthesized patched RTL, and the patched testbench
+runs on the patched RTL and on the ECO'd netlist. The configuration has its
+own rows in the run table and its own build and views folders (build/eco1 and
+views/eco1), so release 1.1's views and figures stay with the frozen
+configuration.
