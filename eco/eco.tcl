@@ -24,6 +24,9 @@ set start_master [dict create]
 set start_location [dict create]
 set start_held {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   dict set start_master [$inst getName] [[$inst getMaster] getName]
   dict set start_location [$inst getName] [$inst getLocation]
   if {[$inst isDoNotTouch]} {
@@ -389,6 +392,9 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $start_master] + $added - [llength [$block getInsts]]}]
+if {$removed != 0} {
+  error "$removed cells of the start are missing"
+}
 set channel [open $report_dir/eco1.changes.rpt w]
 puts $channel "cells added $added (patch [llength $new_cells], repair [llength $repairs])"
 puts $channel "cells removed $removed"
