@@ -617,16 +617,24 @@ build/eco1/src).
 The ECO is a scripted stage of its own, which make signoff runs on the
 rebuilt database after the frozen flow:
 
-#. The patched RTL is synthesized with the frozen synthesis settings, and the
-   registers whose next state differs are found by comparing the two
-   netlists register by register.
+#. The patched RTL is synthesized with the frozen synthesis settings. The
+   netlist of release 1.1's final layout and the patched netlist are then
+   compared register by register: both are simulated on 8,192 random values
+   of every register, SRAM output and input port, and a register is new,
+   changed or unchanged by its name and the value of its next state. A STATUS
+   read is too rare among random values, so the changed registers' terms are
+   simulated again with the ring node held at a STATUS read, a STATUS write
+   and a read of another address. The simulation finds the changes, and
+   sign-off's equivalence check proves the result.
 #. New registers take their fan-in cones from the resynthesized netlist. A
    changed existing register gets the least logic at its input that makes
    the netlist equivalent to the patched RTL. Each of ring_out_data[3:1]
    takes one AND-OR gate that adds its DROPPED bit under a STATUS read
-   decode, instead of a copy of the read multiplexer. Gates left without
-   loads are removed, and the cell count of the patch is stated before the
-   ECO runs.
+   decode, instead of a copy of the read multiplexer. A net of the patched
+   netlist whose values equal those of a net of the layout is taken from the
+   layout, so only the logic that the layout lacks is added. Gates left
+   without loads are removed, and the cell count of the patch is stated
+   before the ECO runs.
 #. New flops are scan flops, clocked from the nearest leaf of their own
    clock tree and stitched into that leaf's chain. The scan-hop bounds of
    the flow SDC are written again from the new stitch.

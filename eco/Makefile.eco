@@ -31,7 +31,7 @@ ECO_RTL = $(ECO_SRC)/rtl/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(sort $(wildcard 
 
 $(ECO_FLOW)/1_synth.v: $(ECO_SRC)/.patched FORCE
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@$(call inputs_changed,$@,flow/config.mk flow/Makefile.flow $(ECO_SRC)/.patched.sha256); \
+	@$(call inputs_changed,$@,flow/config.mk flow/Makefile.flow $(ECO_RTL)); \
 	start=$$(date +%s); \
 	$(ECO_ORFS) clean_synth > /dev/null; \
 	$(ECO_ORFS) VERILOG_FILES="$(ECO_RTL)" $(ORFS_RESULTS:$(FLOW_DIR)/%=$(ECO_DIR)/%)/1_2_yosys.v > $(ECO_FLOW)/logs/synth.log 2>&1 || \
@@ -69,7 +69,7 @@ $(ECO_FLOW)/$(3): $(2) FORCE
 	echo $$$$sum > $$@.sha256
 endef
 
-$(eval $(call eco_stage,eco/eco.tcl,$(ECO_FLOW)/patch.tcl,5_3_eco.odb,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/4_2_scan_leaves.sdc))
+$(eval $(call eco_stage,eco/eco.tcl,$(ECO_FLOW)/patch.tcl,5_3_eco.odb,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/4_2_scan_leaves.sdc eco/extract.tcl))
 $(eval $(call eco_stage,flow/fill.tcl,$(ECO_FLOW)/5_3_eco.odb,6_1_fill.odb))
 $(eval $(call eco_stage,flow/final.tcl,$(ECO_FLOW)/6_1_fill.odb,6_final.odb))
 $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb ;

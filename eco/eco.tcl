@@ -320,15 +320,16 @@ set touched_nets [lsort -unique $touched_nets]
 set violations [route_changes $touched_nets]
 puts "eco            routed [llength $touched_nets] nets again, violations $violations"
 
+# Extraction runs in a session of its own on the written database, because extract_parasitics
+# drops the router's patches from the database it works on. This session only reads the result.
 proc extract {name} {
-  global flow_dir platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/$name.spef
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  exec env EXTRACT_DB=$flow_dir/$name.odb EXTRACT_SPEF=$flow_dir/$name.spef \
+    openroad -no_init -exit eco/extract.tcl >& $flow_dir/logs/extract_$name.log
   read_spef -corner slow $flow_dir/$name.spef
   read_spef -corner fast $flow_dir/$name.spef
 }
-write_db $flow_dir/5_2_eco_route.odb
 extract 5_2_eco_route
 
 # hold and slew on the extracted wires
@@ -372,10 +373,11 @@ if {[llength $repairs]} {
   }
   set violations [route_changes $repair_nets]
   lappend touched_nets {*}$repair_nets
+  extract 5_3_eco
+} else {
+  file copy -force $flow_dir/5_2_eco_route.odb $flow_dir/5_3_eco.odb
+  file copy -force $flow_dir/5_2_eco_route.spef $flow_dir/5_3_eco.spef
 }
-
-write_db $flow_dir/5_3_eco.odb
-extract 5_3_eco
 
 # what the ECO changed
 set added 0
