@@ -264,7 +264,10 @@ as released in 1.1. Rows E1 to E5 are the findings.
        sees the ring state TAKEN. A second drop waits in drop_pending for the
        next copy.
      - bench cases of one drop and of back-to-back drops of short frames,
-       each followed by a read of DROPPED
+       each followed by a read of DROPPED, in run reset_alone
+       (+test=reset_alone +seed=4): the frame dropped by an early tuser and
+       the drop behind a full link, one drop each, and four back-to-back
+       drops of short frames on case drops, compared with the model
    * - E2
      - With DROPPED at 3 and the drop bit at 1, a core reset that clears the
        bit inside the setup window of the counting ring_clk edge lets the
@@ -276,8 +279,16 @@ as released in 1.1. Rows E1 to E5 are the findings.
        count. Under a core reset the synchronizer resolves to 0 or 1 at the
        count, so DROPPED takes its old value or one more.
      - crossings check of the ECO sign-off configuration (dsc_link_eco1)
-       with the synchronizer entry u_config_shadow.core_drop, and the
-       bench's reset sweep across the handshake
+       with the synchronizer entry u_config_shadow.core_drop. Bench runs
+       reset_sweep_input (core reset in 16 one-ring_clk-cycle steps over 0
+       to 150 ns with a random core_clk phase, 26 steps with the drop
+       waiting behind the previous handshake, fetch reset in 16 steps) and
+       reset_sweep_link (ring reset in 16 steps from -30 ns, lane reset in
+       16 steps). Run reset_alone (+seed=4) pulses each reset alone and all
+       together with a drop in flight, and reset_all (+seed=5 and +seed=6)
+       all resets at a seeded offset of 0 to 140 ns. Metastability does not
+       occur in RTL simulation, so the bench cannot produce the torn count
+       itself.
    * - E3
      - The only existing registers whose next state changes are
        ring_out_data[3:1]. Copied whole under new names, their fan-in cones
@@ -312,4 +323,6 @@ as released in 1.1. Rows E1 to E5 are the findings.
      - The reset sweep joins an existing run. It steps each reset one
        ring_clk cycle at a time across the handshake, with a drop in flight
        and a random core_clk phase.
-     - the reset sweep inside an existing bench run
+     - the drop reset sweeps inside bench runs reset_sweep_input and
+       reset_sweep_link, with the bench still at twelve runs (5.68 s
+       together under Verilator on the patched sources)

@@ -188,3 +188,174 @@ flush never meets a non-zero bit count. The same harness with frames that may
 end after any group (task any_length) must fail, and does, with a one-group
 frame at 8 bpp that leaves 24 bits. The proof rests on the reorder buffer
 marking the last group of a frame at that count, which only the bench checks.
+
+Release 1.2
+-----------
+
+Release 1.2 adds DROPPED in STATUS bits 3:1 as a functional ECO. The model,
+cases and bench of release 1.1 stay as described above. Their release 1.2
+versions are patches in eco/, which ``make eco-src`` applies to a copy of the
+sources in build/eco1/src in the order RTL, cases, model, bench. The
+sign-off configuration of the ECO, dsc_link_eco1, takes its RTL, bench, cases
+and model from that copy.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The patched model keeps STATUS as the design does: frames started modulo
+16, frames dropped modulo 8, and APPLIED, which a COMMIT clears and a frame
+start sets. A frame-start block that arrives while the open frame still
+lacks blocks counts as a drop, and the dropped frame is not coded.
+make_cases.py can cut a frame after a given number of blocks. It checks that
+the model drops as many frames as were cut, and that DROPPED after the last
+frame start equals that number modulo 8. Every case gets a status.hex
+file and a line in case.txt with the frame starts, the frames dropped and
+STATUS after the last start. Run with ``--check`` from the patched copy, the
+generator reproduces the patched cases unchanged.
+
+=============  ==============================================================
+file           contents
+=============  ==============================================================
+status.hex     line 0 the frame start count, then STATUS after each frame
+               start in 2 hex digits
+=============  ==============================================================
+
+=====  ====================  =====================================================
+case   geometry              content
+=====  ====================  =====================================================
+drops  five frames of        natural content, with the first four frames cut after
+       192 x 2, 8 bpp        4, 1, 1 and 1 blocks. Each later frame start drops
+                             the open frame, so the model codes only the fifth
+                             frame and counts 4 drops (STATUS 59 after the fifth
+                             start).
+=====  ====================  =====================================================
+
+Testbench
+~~~~~~~~~
+
+The patched bench finds its cases in the tests/cases folder of the source
+tree that holds its own source file, so that when compiled from the patched
+copy it reads the patched cases. It reads status.hex with every case, checks
+it against beats.hex and lanes.hex, and takes from it which frames the case
+drops. It adds these checks:
+
+- Every STATUS read checks DROPPED against the drops that the bench has
+  made. DROPPED never falls and never steps past the drops made since the
+  previous read. Once the traffic has settled it equals them, unless a core
+  or ring reset may have lost a drop in flight. A ring reset sets the
+  expected value back to 0.
+- check_drop_steps reads STATUS after a scenario has settled and compares the
+  step of DROPPED with the step of the frames-started count. Every frame
+  start counted is a drop, apart from a stated number of normal ones.
+- run_case compares the step of DROPPED over each case with status.hex. The
+  cases of the workload, content, history and stress runs drop no frame, so
+  DROPPED must not move there.
+- The drop scenarios of release 1.1 read DROPPED after their drop: the fetch
+  reset in mid-frame, the frame dropped by an early tuser, and the drop
+  behind a link FIFO that tx_rdy holds full, which must be counted at the
+  frame start while the dropped frame's packet still waits to be closed.
+- After every reset, the access in the first ring cycle is now a STATUS read,
+  followed by a read of ID. After a ring reset two STATUS reads go back to
+  back from the release cycle, because the ring node's reset synchronizer
+  holds the node in reset for the first, and at least one response must
+  come.
+
+Three scenarios are new. frame_drops_back_to_back sends case drops with its
+frames back to back, so that each drop is decided while the copy handshake of
+the previous frame start may still be running. It reads STATUS all the while,
+compares DROPPED after each counted frame start with the model's value in
+status.hex, and requires a read between every two drops. drop_reset starts a
+frame cut after two blocks and drops it with a frame of one block. The resets
+of its mask are pulsed at a given offset after the first beat of the one-block
+frame, with the drop in flight, and a whole frame follows. Every frame start
+counted is then a drop. After a core reset the last start is not a drop, and
+the drop in flight may be lost. For a core reset the bench can also send the
+two cut frames back to back, so that the drop waits behind the previous
+handshake. drop_reset_sweep steps drop_reset one ring_clk cycle at a time,
+each step with a random core_clk phase. A sweep of the core or ring reset must
+see the frame start that drops both counted and cut, and a core reset in the
+last step, after the count, must leave the drop counted.
+
+The bench keeps its twelve runs under the same names, and the new cases join
+them. The workload, content, history and stress runs check DROPPED on every
+STATUS read and its step over each case against status.hex, and the ring run
+checks it on every read from the reset values on. Every run that pulses a
+reset reads STATUS first after it. reset_alone runs with +seed=4, and
+reset_all with +seed=5 and +seed=6.
+
+===================  ========================================================================
+run                  release 1.2 checks
+===================  ========================================================================
+reset_alone          DROPPED after the fetch reset in mid-frame, the early tuser and the
+                     drop behind a full link, four back-to-back drops on case drops, each
+                     reset alone and all four together 20 to 40 ns after the first beat of
+                     the frame that drops
+reset_all            all four resets with a drop in flight at a seeded offset of 0 to
+                     140 ns
+reset_sweep_input    the fetch resets at beat 5 leave DROPPED unchanged, core reset in 16
+                     steps over 0 to 150 ns, core reset with the drop behind the previous
+                     handshake in 26 steps over 0 to 250 ns, fetch reset in 16 steps over
+                     0 to 150 ns
+reset_sweep_link     ring reset in 16 steps over -30 to 120 ns, lane reset in 16 steps over
+                     0 to 150 ns
+===================  ========================================================================
+
+Results
+~~~~~~~
+
+The bench figures come from running the bench under Verilator on the
+patched copy and on the frozen sources. Coverage and mutants come from
+sign-off's function checks (``signoff run`` with ``--only
+design,bench,coverage,mutants``) on a copy of the project in which the
+patched sources replace the frozen ones.
+
+=======================================  ======================  =========================
+figure                                   result                  run
+=======================================  ======================  =========================
+bench, patched bench on patched RTL      12 of 12 runs pass,     Verilator, patched copy
+                                         5.68 s together (40 s
+                                         allowed)
+bench, frozen bench on frozen RTL        12 of 12 runs pass,     Verilator, frozen sources
+                                         3.17 s together
+bench, patched bench on frozen RTL       9 of 12 runs pass       Verilator, patched bench
+                                                                 with the frozen RTL
+line coverage                            98.998% (1186 of 1198)  sign-off function checks
+branch coverage                          98.499% (525 of 533)    sign-off function checks
+mutants over all modules                 29 of 30 caught         sign-off function checks
+mutants in control logic                 20 of 20 caught         sign-off function checks
+=======================================  ======================  =========================
+
+On the frozen RTL, which reads 0 in bits 3:1, the patched bench fails
+reset_alone (+seed=4) with "fetch reset in mid-frame: DROPPED up by 0 with 2
+frame starts counted", and fails reset_sweep_input and reset_sweep_link. The
+other runs make no drop, or only drops that a reset of the same scenario may
+lose, so they pass there. The mutant that survives the default draw is the bit
+packer's partial-word flush (dsc_bit_packer.sv, line 33), which the formal
+proof above covers. No mutant of the new logic survives.
+
+``make eco-test`` applies the patches and runs the lock, design, bench,
+coverage and mutants checks of dsc_link_eco1. CI runs its lock, design and
+bench checks after ``make eco-src``. ``make signoff`` runs every check of
+dsc_link_eco1 on the ECO'd layout, gate-level simulation of the patched bench
+included.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Metastability cannot be produced in RTL simulation, so the torn count of
+  design review finding E2 cannot be tested on the bench. The crossings
+  check holds the structure of the synchronizer of core_drop, and the sweeps
+  show only that a reset at each step gives one of the outcomes that the
+  specification allows.
+- A core reset clears core_drop, but the next hand-over loads it from
+  drop_pending before any count, so that reset has no visible effect. A
+  mutant that removes it cannot be caught.
+- The fetch resets at beat 5 in reset_sweep_input, kept from release 1.1,
+  never produce a drop. They check only that DROPPED does not move, and the
+  fetch-reset drops are covered by the fetch reset in mid-frame and the
+  fetch-reset sweep of drop_reset_sweep.
+- The check that DROPPED is read after each drop in frame_drops_back_to_back
+  assumes that counted frame starts are at least about 12 ring_clk cycles
+  apart.
+- The patched bench runs on netlists only in sign-off's gatesim check, which
+  make signoff runs and make eco-test and CI do not.
