@@ -140,9 +140,18 @@ Open:
 | `make flow-cts`, `make clock-report`, `make lane-window` | clock trees and their measurements (CLOCK_DB, SPEF_SS, SPEF_TT, SPEF_FF) |
 | `make flow-final` | routing, the ECO stage, fill and GDS |
 | `make xcheck`, `make scan-shift` | the four-state reset simulation and the scan shift simulation |
+| `make eco-src`, `make eco-synth` | release 1.2: the frozen sources with the patches of eco/ applied, in build/eco1/src, and their synthesis by the frozen settings |
+| `make eco-plan` | the ECO patch from the final layout's netlist and the patched one: new, changed and removed registers, and the patch's cell count |
+| `make eco-stage`, `make eco-final` | the ECO stage on the final database, then fill and GDS, in build/eco1/flow |
+| `make eco-views`, `make eco-views-commit` | the hand-off views of release 1.2 from the ECO'd layout, and their copy into views/eco1 |
+| `make eco-signoff` | the ECO's sign-off configuration and every own check on the ECO'd layout, and its lane figures and pin order against release 1.1's (`make eco-compare`); `make signoff` runs it last |
+| `make eco-test` | lock, design, bench, coverage and mutants of the ECO configuration on the patched sources |
 
-CI (.ci/run) runs `make test`, the flow through detailed placement,
-sign-off's early check on that database and the floorplan check.
+CI (.ci/run) runs `make test`, the lock, design and bench checks of the
+ECO configuration on the patched sources, the flow through detailed
+placement, sign-off's early check on that database and the floorplan check.
+The ECO configuration's coverage and mutants run in `make eco-test` and in
+`make signoff`.
 
 The project needs the installed tools of this machine: the `signoff`
 command, which is the project's sign-off, OpenROAD-flow-scripts in
