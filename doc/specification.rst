@@ -637,7 +637,9 @@ rebuilt database after the frozen flow:
    before the ECO runs.
 #. New flops are scan flops, clocked from the nearest leaf of their own
    clock tree and stitched into that leaf's chain. The scan-hop bounds of
-   the flow SDC are written again from the new stitch.
+   the flow SDC are written again from the new stitch. The chains then no
+   longer differ by at most one flop, so the scan shift check holds the
+   ECO's chains to 2% of each other, as the floorplan check does.
 #. New cells go into free sites beside their logic, with every unchanged
    cell locked.
 #. The changed nets are routed incrementally, and hold and slew are repaired

@@ -113,7 +113,7 @@ eco-signoff: $(ECO_FLOW)/6_final.odb
 	$(ECO_CHECK) hold-classes HOLD_DB=$(ECO_FLOW)/6_final.odb REPORT_DIR=$(ECO_FLOW)/reports || status=1; \
 	$(ECO_SPEF) $(ECO_CHECK) sram-clock CLOCK_DB=$(ECO_FLOW)/6_final.odb REPORT_DIR=$(ECO_FLOW)/reports || status=1; \
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh --netlist $(ECO_FLOW)/1_synth.v --build $(ECO_DIR)/xcheck || status=1; \
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --netlist $(ECO_FLOW)/6_final.v --build $(ECO_DIR)/scan_shift || status=1; \
+	FLOW_HOME=$(FLOW_HOME) SCAN_CHAIN_SPREAD_PCT=2 scripts/scan_shift.sh --netlist $(ECO_FLOW)/6_final.v --build $(ECO_DIR)/scan_shift || status=1; \
 	$(MAKE) --no-print-directory eco-compare || status=1; \
 	echo "make eco-signoff: own checks and sign-off of the ECO $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status

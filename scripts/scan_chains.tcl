@@ -148,11 +148,25 @@ if {$on_chain != $scan_flops} {
   }
   fail "[expr {$scan_flops - $on_chain}] of $scan_flops scan flops on no chain, for example [join $outside {, }]"
 }
-set shortest [expr {$scan_flops / $chains}]
-set longest [expr {($scan_flops + $chains - 1) / $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  if {$length($chain) >= 0 && ($length($chain) < $shortest || $length($chain) > $longest)} {
-    fail "chain $chain: $length($chain) flops, balanced chains hold $shortest to $longest"
+# A functional ECO adds its flops to the chains of their clock leaves, so its chains are held to a
+# spread in percent (SCAN_CHAIN_SPREAD_PCT) instead of to one flop.
+if {[info exists ::env(SCAN_CHAIN_SPREAD_PCT)]} {
+  set lengths [lmap chain [lsort -integer [array names length]] {expr {$length($chain) >= 0 ? $length($chain) : [continue]}}]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+  if {$spread > $::env(SCAN_CHAIN_SPREAD_PCT)} {
+    fail [format "chains of %d to %d flops, %.2f%% apart against %s%%" $shortest $longest $spread $::env(SCAN_CHAIN_SPREAD_PCT)]
+  } else {
+    puts [format "chains of %d to %d flops, %.2f%% apart, within %s%%" $shortest $longest $spread $::env(SCAN_CHAIN_SPREAD_PCT)]
+  }
+} else {
+  set shortest [expr {$scan_flops / $chains}]
+  set longest [expr {($scan_flops + $chains - 1) / $chains}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$length($chain) >= 0 && ($length($chain) < $shortest || $length($chain) > $longest)} {
+      fail "chain $chain: $length($chain) flops, balanced chains hold $shortest to $longest"
+    }
   }
 }
 puts "netlist walk: $scan_flops scan flops in $chains chains"
