@@ -301,6 +301,8 @@ as released in 1.1. Rows E1 to E5 are the findings.
        equivalent. New registers take their cones from the resynthesized
        netlist, and the patch's cell count is stated before the ECO runs.
      - the ECO configuration's cells_added goal and its equivalence check
+       (trial on release 1.1's database, record r09 ECO: a patch of 36
+       cells, one AND4 and three AO21 for the read, equiv passed)
    * - E4
      - Sign-off's lock requires each configuration to include the locked
        limits file of its own name, and only dsc_link's was locked. Named

@@ -110,3 +110,25 @@ sits beside this table.
      - 0
      - 0 deck, 0 router
      - r08_release_1_1.rst
+   * - r09
+     - 21add1e
+     - GDS and full sign-off of release 1.1, from an empty build folder (detailed route restarted once): SIGNOFF FAIL on rebuilt only, the timing models differing from r08's by about 1 ps
+     - 81,688
+     - 38,323
+     - +13.1 (func, SS)
+     - 0 (func)
+     - +7.1 ps at FF
+     - 0
+     - 0 deck, 0 router
+     - r09_release_1_1_rebuild.rst
+   * - r09 ECO
+     - a63d013
+     - release 1.2 ECO on r08's final database (trials in a scratch folder); on r09's database stopped by the memory limit
+     - 36 added to r08's 81,685
+     - 38,323
+     - sign-off slack check passed (36 items)
+     - 0
+     - no repair needed
+     - 0
+     - 0 deck, 0 router
+     - r09_eco1_trials.rst

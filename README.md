@@ -12,23 +12,23 @@ core_clk at SS (0.63 V, 100 C).
 
 ![final layout of run r08, fill hidden](runs/r08_final.png)
 
-**Status: signed off, release 1.1 (commit 36fe4d9, run r08).** Run r08 built the block
-from an empty build folder with the flow of commit d90d2ce (synthesis to
-GDS, the ECO stage included; the clock tree stage was started five times
-on the same placed database, runs/r08_release_1_1.rst). `make signoff
-SIGNOFF_ARGS=--record` on it recorded its figures in runs/signoff.csv and
-passed every one of the project's own checks. The sign-off command itself
-failed there on the files around the layout, not on the layout: the
-committed timing models were still r07's, three pending rows named items
-that r08 passes, and one planted fault no longer gave the message that it
-names. The models were committed from r08, the pending list was emptied and
-the fault made stronger, and `signoff run signoff/dsc_link.toml --release`
-on the same layout then gave SIGNOFF PASS (31 checks passed, among them
-rebuilt, faults and record; frozen, antenna and levels not applicable).
-Release 1.1 is commit 36fe4d9: the flow of d90d2ce with the figures that
-the run recorded, its views and its documents. Release 1.0 (commit 270705a,
-run r05) is the previous release. The SRAMs have typical timing views only,
-so paths through them, their power and the IR drop rest on estimates.
+**Status: signed off, release 1.1 (commit 36fe4d9, run r08); release 1.2
+built and tried, not declared.** Release 1.2 adds a dropped-frame count to
+STATUS as a functional ECO on release 1.1's routed database. Run r09 rebuilt
+release 1.1 from an empty build folder with the frozen flow
+(runs/r09_release_1_1_rebuild.rst). The ECO was tried on r08's final
+database (runs/r09_eco1_trials.rst): a patch of 36 cells, 101 nets rerouted,
+no unchanged cell moved, resized or removed, and every sign-off check and
+own check that ran on it passed. The ECO stage on r09's database was
+stopped by the memory limit while r09's sign-off ran, so the ECO'd layout
+of the release run, its views and its record rows do not exist yet, and the
+release runs of both configurations are open. Release 1.1 was run r08 from
+an empty build folder with the flow of commit d90d2ce, recorded by `make
+signoff SIGNOFF_ARGS=--record` and passed by `signoff run
+signoff/dsc_link.toml --release` (SIGNOFF PASS, 31 checks,
+runs/r08_release_1_1.rst). Release 1.0 (commit 270705a, run r05) is the one
+before it. The SRAMs have typical timing views only, so paths through them,
+their power and the IR drop rest on estimates.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ differs.
 | hold, func, SS / TT / FF | slack >= 0 | +37.0 / +20.2 / +7.5 ps | +30.1 / +16.0 / +5.7 ps | sign-off slack |
 | lane outputs, func, setup / hold, SS / TT / FF | slack >= 0 | +12.9 / +21.9 / +27.3 ps, +34.8 / +36.0 / +35.7 ps | +21.3 / +28.6 / +33.0 ps, +28.4 / +31.2 / +31.5 ps | sign-off slack |
 | setup, shift, SS / TT / FF | slack >= 0 | +4,389 / +4,476 / +4,526 ps | +4,232 / +4,363 / +4,435 ps | sign-off slack |
-| hold, shift, SS / TT / FF | slack >= 0 | +37.0 / +20.2 / +7.5 ps | +48.1 / +26.2 / +10.6 ps | sign-off slack |
+| hold, shift, SS / TT / FF | slack >= 0 | +37.0 / +20.2 / +7.5 ps, the same endpoints as func (below) | +48.1 / +26.2 / +10.6 ps | sign-off slack |
 | lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -5.2 to +27.1 ps (SS), -4.3 to +12.7 ps (FF), the same in both modes | -11.6 to +18.7 ps (SS), -8.5 to +7.0 ps (FF) | lane window script |
 | tx_lclk lane-to-lane skew | <= 150 ps | 0.4 ps (SS), 0.6 ps (FF) | 0.4 ps (SS), 1.0 ps (FF) | clock report |
 | lane_clk insertion to launch flops / tx_lclk pins | <= 350 ps | 148.3 / 217.3 ps at SS | 153.3 / 230.1 ps | clock report |
@@ -59,6 +59,48 @@ differs.
 | die area | <= 38,324 um2 | 38,323 um2 (159.84 x 239.76 um) | | sign-off goals |
 | size | about 50,000 placed cells, corrected to the build | 81,685 placed (84,353 synthesized; 76,322 without buffers and ties) at HISTORY_ENTRIES 8 | 88,120 placed | flow stage report, sign-off size |
 | cell area, utilization, power at the workload | reported | 11,177 um2, 54.8%, 70.2 mW | 11,639 um2, 56.0%, 70.4 mW | sign-off placement and power |
+
+Sign-off's report of r08 (the release run) gives the same worst hold path
+in both modes at every corner: u_slice1/u_rate_buffer_port/pending's SI pin
+at SS, and u_slice0/u_predictor/g1_fallback[6]'s D pin at TT and FF. In
+shift every register runs on scan_clk through the same trees below the root
+muxes, and the library's hold checks on D carry no scan-enable condition,
+so the D-pin paths are timed in shift as well. The worst setup paths differ
+by mode: u_slice0/u_predictor/recon[13] (D) in func at SS, and
+u_input_fifo/entries[0][25] (SI, from a lockup latch) in shift.
+
+## Release 1.2
+
+Release 1.2 adds DROPPED to STATUS (bits 3:1, frames dropped as incomplete,
+modulo 8) as a functional ECO on release 1.1's routed database
+(doc/specification.rst, sections Dropped-frame count and Release 1.2
+build). The frozen RTL, testbench, model, cases, constraints and flow are
+release 1.1's, and make rebuilds its database from them. Every change for
+release 1.2 is a patch in eco/ that make applies to a copy in build/eco1/src.
+The ECO stage (eco/plan.py, eco/eco.tcl) compares the final layout's netlist
+with the resynthesized patched netlist register by register, copies the
+cones of the seven new registers with every net that the layout already
+has taken from the layout, and gives each of ring_out_data[3:1] one AO21
+under a STATUS read decode of one AND4, a patch of 36 cells. The new flops
+are scan flops on the nearest clock leaf of their domain, stitched into that
+leaf's chain, and the new cells go into free sites with every other cell
+locked. The changed nets are routed incrementally, hold and slew are checked
+and repaired on the extracted wires, and the frozen fill and final stages
+follow. Its sign-off configuration is signoff/dsc_link_eco1.toml.
+
+Release 1.2 targets on the second ECO trial, on r08's database
+(runs/r09_eco1_trials.rst); the release run on r09's database is open.
+
+| target | limit | trial | measured by |
+|---|---|---|---|
+| function, equivalence, frozen | pass | bench 19 of 19, gatesim 24 of 24, equiv and rtl pass, frozen 9 of 9 | sign-off of dsc_link_eco1 |
+| cells added | <= 100 | 36 (7 scan flops, 29 gates) | sign-off frozen |
+| unchanged cells moved, removed, resized | 0 | 0, 0, 0 | sign-off frozen |
+| nets rerouted | reported | 101, 0 router violations | sign-off frozen, routing |
+| hold-repair cells | <= 3,300 and 243.96 um2 | 365, 37.25 um2 | hold-cell classes |
+| core_clk skew, insertion at SS | <= 60 ps, <= 320 ps | 57.5 ps, 309.0 ps | clock report |
+| lane windows, tx_lclk spread, lane_clk insertion | within 1 ps of release 1.1 | 72 figures, all within 0.0 ps | eco/compare.py |
+| pin order report | equal to release 1.1's | equal | eco/compare.py |
 
 ## Release 1.1
 
@@ -98,6 +140,30 @@ slew pin, the scan_clk delay overshoot) in r08 (runs/r08_release_1_1.rst).
 
 Open:
 
+- Release 1.2 is not declared. The ECO stage, fill, final and views on run
+  r09's database, make signoff with --record (which runs them and the ECO's
+  sign-off and own checks after the frozen part), and the release runs of
+  dsc_link and dsc_link_eco1 are still to run. The ECO's detailed route
+  (29 GB) and a sign-off run do not fit in memory together, so the ECO stage
+  has to run alone.
+- views/eco1 and the dsc_link_eco1 rows of runs/signoff.csv come from that
+  run, so the ECO configuration's rebuilt and record checks fail until then.
+- On the ECO trial, mutants, macros, levels, goals with the bench figures,
+  faults and record of dsc_link_eco1 were not run in that configuration.
+  Mutants and coverage of the patched sources passed on a scratch copy of
+  the project (doc/verification.rst).
+- The ECO plan finds changed registers by random simulation (8,192 values,
+  and three held ring transactions for the STATUS decode). A change that
+  shows only on rarer values would be missed there, and would then fail
+  sign-off's equivalence check, which proves the result.
+- The patched synthesis differs from the frozen one in a module whose RTL
+  is the same: the predictor of slice 1 came out with 6,867 cells from the
+  patched copy against 6,814 from rtl/. The two inputs differ only in the
+  files' paths, which yosys writes into its source attributes. The ECO plan
+  compares functions, so this changes no register's verdict.
+- The bench cannot produce a metastable synchronizer, so the torn count of
+  review finding E2 rests on the crossings check, and clearing core_drop at
+  a core reset has no visible effect on the bench (doc/verification.rst).
 - The ECO stage can move a late SRAM leaf up one net, on an estimate that
   rests on one trial on r07's routed database (10 ps off before its
   correction). r08 did not need the move, so no release layout has used it.
