@@ -52,6 +52,31 @@ router / DRC markers    0 / 0       0 / 0
 bench cycles            20,317      20,317
 ======================  ==========  ==========
 
+Own checks
+----------
+
+Every own check of make signoff passed on r09's layout, with the extracted
+parasitics of its sign-off run:
+
+=======================  ===============================================
+check                    r09
+=======================  ===============================================
+floorplan and scan       passed, 10,825 flops in 8 chains, 8 hop bounds
+clock report             core_clk skew 56.5 ps (SS), 40.9 ps (FF),
+                         insertion 308.9 ps (r08: 57.5, 41.3, 308.5)
+lane windows             every lane within the 50 ps window, both modes
+lane skew                tx_lclk spread 0.7 ps (SS), 0.6 ps (FF)
+liberty window           every lane's window read from the built models
+pin order                report equal to r08's
+hold-cell classes        365 cells, 37.25 um2
+SRAM clock               12 of 12 before their launching registers at FF
+four-state reset check   passed
+scan shift               8 chains through the final netlist
+=======================  ===============================================
+
+make signoff therefore ended with "own checks and sign-off failed" on the
+rebuilt check alone.
+
 Slack per check, mode and corner from sign-off's reports (r08: the release
 run; r09: make signoff), with the worst endpoint of each:
 

@@ -137,6 +137,11 @@ ones of r04 (test-enable slew, hold at FF on SRAM inputs, one SRAM
 clock-pin slew) in r05 (runs/r05_closure.rst), and those of release 1.1's
 first attempt (r07: core_clk skew, three late SRAM clocks, one enable-tree
 slew pin, the scan_clk delay overshoot) in r08 (runs/r08_release_1_1.rst).
+For release 1.2: the patches of the RTL, bench, model and cases in eco/,
+the patched synthesis, the ECO plan and stage, the ECO's sign-off
+configuration with its own fault, and the documents (the specification's
+dropped-frame count and release 1.2 build, the STATUS register, the
+integration notes, review rows E1 to E5, and the verification notes).
 
 Open:
 
@@ -146,6 +151,12 @@ Open:
   dsc_link and dsc_link_eco1 are still to run. The ECO's detailed route
   (29 GB) and a sign-off run do not fit in memory together, so the ECO stage
   has to run alone.
+- Run r09 rebuilt release 1.1 with every own check passing and every
+  sign-off check but rebuilt: its detailed route did not repeat r08's wire
+  for wire, and its timing models differ from the committed ones (r08's) by
+  about 1 ps in 340 to 505 entries (runs/r09_release_1_1_rebuild.rst). The
+  release run of 1.2 needs either r08's database as the ECO's start or
+  r09's models for the frozen configuration.
 - views/eco1 and the dsc_link_eco1 rows of runs/signoff.csv come from that
   run, so the ECO configuration's rebuilt and record checks fail until then.
 - On the ECO trial, mutants, macros, levels, goals with the bench figures,
