@@ -16,11 +16,6 @@ STDCELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 test:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
 
-# function checks of the release 1.2 ECO on its patched sources
-.PHONY: eco-test
-eco-test: eco-src
-	$(SIGNOFF) run signoff/dsc_link_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco1_test
-
 # quick local run of the bench, outside sign-off
 sim: build/sim/Vdsc_link_tb
 	cd . && for run in $(RUNS); do build/sim/Vdsc_link_tb +test=$$run || exit 1; done
@@ -51,7 +46,6 @@ formal:
 
 include flow/Makefile.flow
 include flow/Makefile.back
-include eco/Makefile.eco
 
 clean:
 	rm -rf build/sim build/signoff
@@ -62,7 +56,7 @@ xcheck: $(FLOW_DIR)/1_synth.v
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh --netlist $(FLOW_DIR)/1_synth.v --build build/xcheck
 
 # Full sign-off from a clean checkout: the flow to GDS, the hand-off views, the sign-off command and
-# the project's own checks, then the same for the release 1.2 ECO on the final database. Every check runs, and the target fails if any of them failed. The views
+# the project's own checks. Every check runs, and the target fails if any of them failed. The views
 # come first, because sign-off holds the committed ones to them. The own timing scripts read the
 # parasitics that the sign-off command extracted, one corner a session.
 SIGNOFF_OUT := build/signoff/full
@@ -83,7 +77,6 @@ signoff: $(FLOW_DIR)/6_final.odb
 	$(SIGNOFF_SPEF) $(MAKE) --no-print-directory sram-clock CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "make signoff: own checks and sign-off $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

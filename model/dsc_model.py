@@ -124,6 +124,9 @@ class RingRegisters:
         self.reset()
 
     def reset(self):
+        self.frames_started = 0
+        self.frames_dropped = 0
+        self.applied = False
         self.staging = {
             REG_WIDTH: 7,
             REG_HEIGHT_LO: 0xD8,
@@ -141,13 +144,23 @@ class RingRegisters:
         if address == REG_COMMIT:
             self.committed = self._clipped(self.staging)
             self.commits += 1
+            self.applied = False
         elif address in self.staging:
             self.staging[address] = data
 
     def read(self, address):
         if address == REG_ID:
             return ID_VALUE
+        if address == REG_STATUS:
+            return (self.frames_started << 4) | (self.frames_dropped << 1) | int(self.applied)
         return self.staging.get(address, 0)
+
+    def frame_start(self, drop):
+        """The snapshot copy at a frame start, counted in STATUS; drop says that it ended an incomplete frame."""
+        self.frames_started = (self.frames_started + 1) % 16
+        if drop:
+            self.frames_dropped = (self.frames_dropped + 1) % 8
+        self.applied = True
 
     @staticmethod
     def _clipped(staging):
@@ -348,10 +361,13 @@ class Frame:
 
 def frames_from_stream(beats, ring_writes, history_entries=DEFAULT_HISTORY_ENTRIES):
     """Apply the frame rules to a beat stream. ring_writes are (frame, address, data), made after
-    frame - 1 starts and before frame's first beat. Returns (frames, dropped block count)."""
+    frame - 1 starts and before frame's first beat, where frame counts every frame start. An incomplete
+    frame is dropped at the next frame start and has no frame in the result. Returns (frames, dropped
+    block count, STATUS after each frame start)."""
     ring = RingRegisters()
     pending = sorted(ring_writes, key=lambda w: w[0])
     frames = []
+    statuses = []
     open_blocks = None
     open_config = None
     dropped = 0
@@ -362,13 +378,16 @@ def frames_from_stream(beats, ring_writes, history_entries=DEFAULT_HISTORY_ENTRI
 
     for user, data in split_blocks(beats):
         if user:
-            if open_blocks is not None:
+            drop = open_blocks is not None and len(open_blocks) < open_config.blocks
+            if open_blocks is not None and not drop:
                 close()
-            while pending and pending[0][0] <= len(frames):
+            while pending and pending[0][0] <= len(statuses):
                 _, address, value = pending.pop(0)
                 ring.write(address, value)
             open_config = ring.snapshot(history_entries)
             open_blocks = []
+            ring.frame_start(drop)
+            statuses.append(ring.read(REG_STATUS))
         if open_blocks is None or len(open_blocks) == open_config.blocks:
             dropped += 1
             continue
@@ -376,7 +395,7 @@ def frames_from_stream(beats, ring_writes, history_entries=DEFAULT_HISTORY_ENTRI
     if open_blocks is not None:
         close()
     check(not pending, "ring writes for a frame that never starts")
-    return frames, dropped
+    return frames, dropped, statuses
 
 
 # slice coding
@@ -676,11 +695,11 @@ def code_frame(frame):
 
 
 def run_link(beats, ring_writes, history_entries=DEFAULT_HISTORY_ENTRIES):
-    """Beats and ring writes in, coded frames and lane words out."""
-    frames, dropped = frames_from_stream(beats, ring_writes, history_entries)
+    """Beats and ring writes in, coded frames, lane words, dropped blocks and STATUS after each frame start out."""
+    frames, dropped, statuses = frames_from_stream(beats, ring_writes, history_entries)
     coded = [code_frame(f) for f in frames]
     words = [w for cf in coded for p in cf.packets for w in lane_words(p)]
-    return coded, words, dropped
+    return coded, words, dropped, statuses
 
 
 # receiver side

@@ -7,10 +7,13 @@ module dsc_config_shadow
   input  config_t committed,
   output logic status_applied,
   output logic [3:0] status_frames,
+  output logic [2:0] status_dropped,
 
   input  logic core_clk,
   input  logic core_rst,
   input  logic cfg_request,
+  input  logic drop_pending,
+  output logic drop_taken,
   output logic cfg_granted,
   output config_t cfg_snapshot
 );
@@ -32,6 +35,8 @@ module dsc_config_shadow
   logic take;
   logic pending;
   logic copy;
+  logic core_drop;
+  logic drop_at_ring;
 
   // core side
   // after a core reset, no request goes out until the ring state has come through
@@ -76,6 +81,21 @@ module dsc_config_shadow
 
   assign cfg_granted = core_state == LOCKED && ring_state_at_core == LOCKED;
 
+  // drop bit
+  // Loaded as the core state leaves idle and held until the ring side has
+  // counted the frame start, so that it is settled at the ring side's count.
+  assign drop_taken = core_state == IDLE && cfg_request && ring_state_at_core == IDLE;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_drop <= 1'b0;
+    end else if (drop_taken) begin
+      core_drop <= drop_pending;
+    end else if (core_state == TAKEN && ring_state_at_core == TAKEN) begin
+      core_drop <= 1'b0;
+    end
+  end
+
   // ring side
   dsc_sync #(
     .WIDTH(2)
@@ -84,6 +104,13 @@ module dsc_config_shadow
     .rst(1'b0),
     .d(core_state),
     .q(core_state_at_ring)
+  );
+
+  dsc_sync u_drop_sync (
+    .clk(ring_clk),
+    .rst(1'b0),
+    .d(core_drop),
+    .q(drop_at_ring)
   );
 
   // The lock is not cleared by a ring reset, because the core may be copying
@@ -154,6 +181,14 @@ module dsc_config_shadow
       status_frames <= 4'd0;
     end else if (take) begin
       status_frames <= status_frames + 4'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      status_dropped <= 3'd0;
+    end else if (take && drop_at_ring) begin
+      status_dropped <= status_dropped + 3'd1;
     end
   end
 

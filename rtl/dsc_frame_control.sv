@@ -11,6 +11,8 @@ module dsc_frame_control
   output logic       block_accept,
   output logic       frame_start,
   output logic       frame_drop,
+  output logic       drop_pending,
+  input  logic       drop_taken,
   output config_t    active_config,
   input  logic       frame_sent,
   output logic       cfg_request,
@@ -114,6 +116,19 @@ module dsc_frame_control
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // drop count hand-off
+  // The drop waits here until the configuration shadow takes it with the
+  // copy request that follows every drop.
+  always_ff @(posedge core_clock) begin
+    if (core_rst) begin
+      drop_pending <= 1'b0;
+    end else if (state == IDLE && block_waiting && frame_open && !frame_complete) begin
+      drop_pending <= 1'b1;
+    end else if (drop_taken) begin
+      drop_pending <= 1'b0;
     end
   end
 

@@ -70,6 +70,9 @@ module dsc_link
   config_t committed;
   logic status_applied;
   logic [3:0] status_frames;
+  logic [2:0] status_dropped;
+  logic drop_pending;
+  logic drop_taken;
 
   logic [1:0] write_valid;
   logic [1:0] write_ready;
@@ -180,6 +183,8 @@ module dsc_link
     .block_accept(block_accept),
     .frame_start(frame_start),
     .frame_drop(frame_drop),
+    .drop_pending(drop_pending),
+    .drop_taken(drop_taken),
     .active_config(active_config),
     .frame_sent(frame_sent),
     .cfg_request(cfg_request),
@@ -340,7 +345,8 @@ module dsc_link
     .commit(commit),
     .committed(committed),
     .status_applied(status_applied),
-    .status_frames(status_frames)
+    .status_frames(status_frames),
+    .status_dropped(status_dropped)
   );
 
   dsc_config_shadow u_config_shadow (
@@ -350,9 +356,12 @@ module dsc_link
     .committed(committed),
     .status_applied(status_applied),
     .status_frames(status_frames),
+    .status_dropped(status_dropped),
     .core_clk(core_clock),
     .core_rst(core_rst),
     .cfg_request(cfg_request),
+    .drop_pending(drop_pending),
+    .drop_taken(drop_taken),
     .cfg_granted(cfg_granted),
     .cfg_snapshot(cfg_snapshot)
   );

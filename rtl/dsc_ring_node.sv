@@ -12,7 +12,8 @@ module dsc_ring_node
   output logic commit,
   output config_t committed,
   input  logic status_applied,
-  input  logic [3:0] status_frames
+  input  logic [3:0] status_frames,
+  input  logic [2:0] status_dropped
 );
 
   localparam logic [7:0] IDENTITY = 8'hD5;
@@ -151,7 +152,7 @@ module dsc_ring_node
     read_value = 8'd0;
     case (address)
       ADDRESS_ID: read_value = IDENTITY;
-      ADDRESS_STATUS: read_value = {status_frames, 3'd0, status_applied};
+      ADDRESS_STATUS: read_value = {status_frames, status_dropped, status_applied};
       ADDRESS_WIDTH: read_value = width;
       ADDRESS_HEIGHT_LO: read_value = height_lo;
       ADDRESS_HEIGHT_HI: read_value = height_hi;

@@ -100,6 +100,13 @@ scheme = "qualified"
 from = ["u_config_shadow.cfg_snapshot"]
 reason = "configuration snapshot, frozen while the ring side grants the lock, and copied only when the synchronized ring state shows the grant"
 
+# drop bit of the copy handshake, core_clk to ring_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_shadow.core_drop"]
+reason = "drop bit of the copy handshake, loaded with the LOCKED core state and held until the ring side has counted the frame start, at least four ring_clk edges after it was loaded"
+
 # copy handshake and status, core_clk to ring_clk
 
 [[crossing]]
