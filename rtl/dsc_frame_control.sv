@@ -7,6 +7,7 @@ module dsc_frame_control
   input  logic       block_end,
   input  logic       block_user,
   input  logic       block_waiting,
+  input  logic       beat_flush,
   output logic       block_hold,
   output logic       block_accept,
   output logic       frame_start,
@@ -21,6 +22,8 @@ module dsc_frame_control
 );
 
   logic       frame_open;
+  logic       frame_cut;
+  logic       start_cut;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -58,7 +61,7 @@ module dsc_frame_control
   end
 
   assign copy = (state == REQUEST) & cfg_request & cfg_granted;
-  assign block_accept = frame_open & ~frame_complete;
+  assign block_accept = frame_open & ~frame_complete & ~frame_cut;
   // a block counts once all its beats are in, because a fetch reset can drop
   // a block whose first beat was already taken
   assign counted = block_end & frame_open;
@@ -102,12 +105,16 @@ module dsc_frame_control
             cfg_request <= 1'b0;
             frame_start <= 1'b1;
             frame_open <= 1'b1;
-            block_hold <= 1'b0;
-            state <= RELEASE;
+            if (start_cut || beat_flush) begin
+              state <= IDLE;
+            end else begin
+              block_hold <= 1'b0;
+              state <= RELEASE;
+            end
           end
         end
         RELEASE: begin
-          if (block_start && block_user) begin
+          if (beat_flush || (block_start && block_user)) begin
             block_hold <= 1'b1;
             state <= IDLE;
           end
@@ -129,6 +136,31 @@ module dsc_frame_control
       drop_pending <= 1'b1;
     end else if (drop_taken) begin
       drop_pending <= 1'b0;
+    end
+  end
+
+  // fetch reset
+  // A fetch reset empties the input FIFO, so an open frame that still lacks
+  // blocks takes no more and waits to be dropped. A start already under way
+  // lost its first block with the FIFO: the frame still starts but takes no
+  // block, and the next tuser-high block starts a frame of its own.
+  always_ff @(posedge core_clock) begin
+    if (core_rst) begin
+      start_cut <= 1'b0;
+    end else if (copy) begin
+      start_cut <= 1'b0;
+    end else if (beat_flush && (state == WAIT_SENT || state == REQUEST || (state == IDLE && block_waiting))) begin
+      start_cut <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (core_rst) begin
+      frame_cut <= 1'b0;
+    end else if (copy) begin
+      frame_cut <= start_cut | beat_flush;
+    end else if (beat_flush && frame_open && !frame_complete) begin
+      frame_cut <= 1'b1;
     end
   end
 

@@ -179,6 +179,7 @@ module dsc_link
     .block_end(block_end),
     .block_user(block_user),
     .block_waiting(block_waiting),
+    .beat_flush(beat_flush),
     .block_hold(block_hold),
     .block_accept(block_accept),
     .frame_start(frame_start),

@@ -175,10 +175,11 @@ module dsc_link_packer
         end
       end
 
-      // a drop closes the open packet through the lane side, unless a lane flush already took it
+      // A drop closes the open packet through the lane side, unless a lane flush
+      // already took it. A header written in the drop's own cycle opens a packet too.
       if (frame_drop) begin
         state <= NO_FRAME;
-        if (state == WRITING && !write_last) begin
+        if ((state == WRITING && !write_last) || start_packet) begin
           abort_pending <= 1'b1;
         end
       end

@@ -108,7 +108,7 @@ module dsc_ring_node
   end
 
   // register writes
-  assign register_write = data_byte && own && write;
+  assign register_write = data_byte && own && write && !rst;
   assign commit = register_write && address == ADDRESS_COMMIT;
   assign threshold_address = address >= ADDRESS_THRESHOLD_FIRST && address <= ADDRESS_THRESHOLD_LAST;
   assign threshold_index = 4'((address - ADDRESS_THRESHOLD_FIRST) >> 1);
@@ -166,10 +166,13 @@ module dsc_ring_node
   end
 
   // ring output
+  // Bytes keep flowing through a ring reset, unchanged, so that the nodes
+  // further on still frame every transaction. own is cleared in reset, so the
+  // rest of a transaction begun in the reset passes unchanged too.
   always_comb begin
-    if (hop_byte) begin
+    if (hop_byte && !rst) begin
       data_out = hop_out;
-    end else if (data_byte && own && !write) begin
+    end else if (data_byte && own && !write && !rst) begin
       data_out = read_value;
     end else begin
       data_out = ring_in_data;
@@ -177,19 +180,8 @@ module dsc_ring_node
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= ring_in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ring_out_data <= 8'd0;
-    end else begin
-      ring_out_data <= data_out;
-    end
+    ring_out_valid <= ring_in_valid;
+    ring_out_data <= data_out;
   end
 
   // committed snapshot
