@@ -315,6 +315,13 @@ def build_cases(entries, only=None):
             case.add_frame(cfg, natural(192, 2, 951 + n), blocks=blocks)
         cases.append(case)
 
+    if wanted("fetch_cut"):
+        case = Case("fetch_cut", "uniform random pixels: two frames of 192 x 4 at 8 bpp, two of 192 x 4 at 7 bpp and "
+                                 "one of 384 x 4 at 12 bpp, which the testbench cuts with fetch resets")
+        for n, (width, bpp) in enumerate([(192, 8), (192, 8), (192, 7), (192, 7), (384, 12)]):
+            case.add_frame(config(width, 4, bpp), uniform_noise(width, 4, 1001 + n))
+        cases.append(case)
+
     if wanted("decoder"):
         case = Case("decoder", "random block widths 0 to 8; a quarter of the widths over-wide (fields up to 15), "
                                "early tlast, late tlast, beats past the fourth, random bits after a block's "
