@@ -278,8 +278,8 @@ as released in 1.1. Rows E1 to E5 are the findings.
        (u_drop_sync) and is loaded at least four ring_clk edges before the
        count. Under a core reset the synchronizer resolves to 0 or 1 at the
        count, so DROPPED takes its old value or one more.
-     - crossings check of the ECO sign-off configuration (dsc_link_eco1)
-       with the synchronizer entry u_config_shadow.core_drop. Bench runs
+     - crossings check of dsc_link with the synchronizer entry
+       u_config_shadow.core_drop. Bench runs
        reset_sweep_input (core reset in 16 one-ring_clk-cycle steps over 0
        to 150 ns with a random core_clk phase, 26 steps with the drop
        waiting behind the previous handshake, fetch reset in 16 steps) and
@@ -302,7 +302,9 @@ as released in 1.1. Rows E1 to E5 are the findings.
        netlist, and the patch's cell count is stated before the ECO runs.
      - the ECO configuration's cells_added goal and its equivalence check
        (trial on release 1.1's database, record r09 ECO: a patch of 36
-       cells, one AND4 and three AO21 for the read, equiv passed)
+       cells, one AND4 and three AO21 for the read, equiv passed). Release
+       1.2 is now laid out in full, so this holds only for the ECO scripts
+       at commit cca02ad.
    * - E4
      - Sign-off's lock requires each configuration to include the locked
        limits file of its own name, and only dsc_link's was locked. Named
@@ -314,8 +316,9 @@ as released in 1.1. Rows E1 to E5 are the findings.
        unchanged. The configuration dsc_link_eco1 has its own record rows,
        build and views folders (build/eco1, views/eco1) and [[rebuilt]]
        entries.
-     - the lock check, and both configurations' record and rebuilt checks in
-       make signoff
+     - the lock check. Release 1.2 is now laid out in full and make
+       signoff runs dsc_link alone, so dsc_link_eco1 applies only to the ECO
+       scripts at commit cca02ad.
    * - E5
      - The bench already has twelve runs, the most that sign-off takes, all
        runs together must stay under 40 seconds, and the bench may not reach
@@ -326,5 +329,4 @@ as released in 1.1. Rows E1 to E5 are the findings.
        ring_clk cycle at a time across the handshake, with a drop in flight
        and a random core_clk phase.
      - the drop reset sweeps inside bench runs reset_sweep_input and
-       reset_sweep_link, with the bench still at twelve runs (5.68 s
-       together under Verilator on the patched sources)
+       reset_sweep_link, with the bench still at twelve runs

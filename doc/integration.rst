@@ -685,14 +685,15 @@ specification, section Resets.
 reset        edge   clock       effect
 ===========  =====  ==========  ===========================================================
 fetch_rst_n  west   fetch_clk   input FIFO emptied, the open frame dropped at the next
-                                frame start
+                                frame start unless all its blocks had left the FIFO
 core_rst_n   west   core_clk    decoder, reorder buffer, slices, link packer and active
                                 configuration reset; the open packet is closed with filler
                                 and an inverted CRC, and nothing is sent until a new frame
 lane_rst_n   south  lane_clk    link FIFO emptied; after the reset, and after power-up, 254
                                 null words go out before the next packet
 ring_rst_n   north  ring_clk    staging and committed registers return to their reset
-                                values; the core keeps its active configuration
+                                values; the core keeps its active configuration; ring
+                                bytes pass unchanged
 ===========  =====  ==========  ===========================================================
 
 Configuration
@@ -747,22 +748,22 @@ frames-started count in bits 7:4. A ring reset clears both counts, and the
 core, fetch and lane resets keep them. The register map and each reset's
 effect on a drop are in the interface description, section Registers.
 
-Release 1.2 is a functional ECO on the routed database of release 1.1. The
-pins, pin order, outline, power grid and clock trees are those of release
-1.1, and the ECO's sign-off configuration (dsc_link_eco1) holds them to
-release 1.1's final database. The ECO places its new cells in free sites,
-hangs its new flops on existing clock leaves and routes only the changed nets
-again.
+Release 1.2 also changes three behaviours that the integrating level sees.
+Blocks with tuser low that follow a fetch reset in mid-frame are dropped, and
+the next frame start counts the drop. The ring node passes every byte on
+ring_out one cycle after it arrived through its own reset too, so ring_out_valid
+no longer falls while ring_rst_n is low. A frame drop in the cycle of a packet
+header closes that packet as an empty packet.
 
-The ECO adds one crossing inside the block, from core_clk to ring_clk: the
+The count adds one crossing inside the block, from core_clk to ring_clk: the
 drop bit of the configuration shadow (u_config_shadow.core_drop) passes
 through a two-flop synchronizer (u_config_shadow.u_drop_sync) without reset.
 The bit is held from the copy request until the ring side has counted the
 frame start. Like the other crossings, it needs no constraint at the top
 level.
 
-The hand-off views of release 1.2 are built from the ECO'd layout and kept
-under ``views/eco1/``, while ``views/`` keeps those of release 1.1.
+Release 1.2 is laid out in full with the floorplan, pin order and flow of
+release 1.1, and its views replace release 1.1's in ``views/``.
 
 Open items
 ----------

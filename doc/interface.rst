@@ -45,7 +45,8 @@ Registers
 
 Registers are 8 bits wide and reached over the ring. Reads of writable
 registers return the staging value. Out-of-range values are clipped when they
-are committed.
+are committed. Each HI and LO pair is clipped as one 16-bit value, so bits set
+above the field count.
 
 =======  ===========  ====  =========  ==========================================
 address  name         type  reset      meaning

@@ -103,10 +103,14 @@ moment, and keeps them until the frame has been sent.
 - A block with tuser low that arrives while no frame is open is dropped.
 - A frame is complete when all its W x H / 16 blocks have been received.
   Blocks with tuser low after that are dropped.
+- Blocks with tuser low that follow a fetch reset in mid-frame are dropped, so
+  the frame stays incomplete.
 - A block with tuser high that arrives while the previous frame is complete
   waits until the last packet of that frame has entered the link FIFO. Only
   then is the snapshot copied and the new frame started, so a frame never runs
-  with the next frame's configuration.
+  with the next frame's configuration. The waiting block stays in the input
+  FIFO. If a fetch reset removes it, its frame may still start, takes no block
+  and is dropped by the next frame start.
 - A block with tuser high that arrives while the previous frame is incomplete
   drops that frame (a frame drop). The decoder, reorder buffer and slice
   encoders are flushed, coded bytes that have not started a packet are
@@ -283,7 +287,10 @@ Resets
 
 Each of the four resets (core_rst_n, fetch_rst_n, lane_rst_n, ring_rst_n) is
 asynchronous at its port, synchronized by two flops in its own domain, and
-used synchronously. Each must be held low for at least 100 ns, ten ring_clk
+used synchronously. s_axis_tready falls within two fetch_clk cycles of
+fetch_rst_n falling, and within two core_clk and then two fetch_clk cycles of
+core_rst_n falling, and tx_v within three lane_clk cycles of lane_rst_n
+falling. A beat taken before then is lost. Each must be held low for at least 100 ns, ten ring_clk
 cycles, which is long enough for every crossing handshake that it clears.
 
 A reset of one domain flushes every crossing that the domain touches. The
@@ -295,7 +302,8 @@ reset        effect
 ===========  ==============================================================
 fetch        input FIFO emptied; s_axis_tready low until both sides are out
              of reset. The open frame becomes incomplete and is dropped at
-             the next frame start.
+             the next frame start. A frame whose blocks have all left the
+             input FIFO is complete and is kept.
 core         decoder, reorder buffer, slices, link packer core side and the
              active configuration reset; the input FIFO is emptied. The lane
              side flushes the link FIFO and completes the open packet with
@@ -331,10 +339,12 @@ command   bit 7 write, bits 6:0 register address
 data      write data, or the read value on the way out
 ========  ==============================================================
 
-A node passes a transaction whose done bit is set unchanged. The node keeps
-counting bytes through a ring reset, so the rest of a transaction that began
-during the reset also passes unchanged. It decrements a
-non-zero hop count. A transaction with hop count 0 is its own: it sets the
+A node passes a transaction whose done bit is set unchanged. A node in reset
+passes every byte unchanged, the hop byte included. The node keeps counting
+bytes through a ring reset, so the rest of a transaction that began during the
+reset also passes unchanged. A transaction whose hop byte arrives within two
+ring_clk cycles after ring_rst_n rises may pass unchanged, as begun in the
+reset. A node out of reset decrements a non-zero hop count. A transaction with hop count 0 is its own: it sets the
 done bit, performs the write, or replaces the data byte with the register's
 value.
 
@@ -343,7 +353,8 @@ committed snapshot. At frame start the core copies the committed snapshot
 under a lock: it requests the copy, the ring side acknowledges with the
 snapshot frozen, and a commit that arrives meanwhile waits until the core
 releases the lock. STATUS.APPLIED is set when a frame has started with the
-last commit and cleared by the next commit. The ring side counts a frame start
+last commit and cleared by the next commit. A ring reset counts as a commit of
+the reset values. The ring side counts a frame start
 in STATUS bits 7:4 when it sees the core take the snapshot.
 
 Dropped-frame count
@@ -606,56 +617,8 @@ test, given in its commit.
 Release 1.2 build
 -----------------
 
-Release 1.2 is built as a functional ECO on the routed database of release
-1.1, so the pins, outline, floorplan, power grid and clock trees stay as they
-are. The RTL, testbench, reference model, cases, constraints and flow scripts
-of release 1.1 are not changed, and make rebuilds release 1.1's database from
-them with the frozen flow. Every change for release 1.2 is a patch in eco/,
-which make applies to a copy of the sources (``make eco-src`` writes it into
-build/eco1/src).
-
-The ECO is a scripted stage of its own, which make signoff runs on the
-rebuilt database after the frozen flow:
-
-#. The patched RTL is synthesized with the frozen synthesis settings. The
-   netlist of release 1.1's final layout and the patched netlist are then
-   compared register by register: both are simulated on 8,192 random values
-   of every register, SRAM output and input port, and a register is new,
-   changed or unchanged by its name and the value of its next state. A STATUS
-   read is too rare among random values, so the changed registers' terms are
-   simulated again with the ring node held at a STATUS read, a STATUS write
-   and a read of another address. The simulation finds the changes, and
-   sign-off's equivalence check proves the result.
-#. New registers take their fan-in cones from the resynthesized netlist. A
-   changed existing register gets the least logic at its input that makes
-   the netlist equivalent to the patched RTL. Each of ring_out_data[3:1]
-   takes one AND-OR gate that adds its DROPPED bit under a STATUS read
-   decode, instead of a copy of the read multiplexer. A net of the patched
-   netlist whose values equal those of a net of the layout is taken from the
-   layout, so only the logic that the layout lacks is added. Gates left
-   without loads are removed, and the cell count of the patch is stated
-   before the ECO runs.
-#. New flops are scan flops, clocked from the nearest leaf of their own
-   clock tree and stitched into that leaf's chain. The scan-hop bounds of
-   the flow SDC are written again from the new stitch. The chains then no
-   longer differ by at most one flop, so the scan shift check holds the
-   ECO's chains to 2% of each other, as the floorplan check does.
-#. New cells go into free sites beside their logic, with every unchanged
-   cell locked.
-#. The changed nets are routed incrementally, and hold and slew are repaired
-   on the extracted wires.
-#. Fill and GDS follow.
-
-The ECO has its own sign-off configuration, dsc_link_eco1, whose locked
-limits include those of release 1.1 unchanged. Its frozen set is release
-1.1's final database: the ports, pin shapes and pin order, the outline, the
-supply layers M8 and M9, the clock trees apart from the new sinks, and the
-placement of every unchanged cell. Its own targets are at most 100 cells
-added, no unchanged cell moved or removed except gates left without loads,
-and a report of the nets rerouted. Every target of release 1.1, its own
-release targets included, must still be met on the ECO'd layout. Equivalence
-is proved against the resynthesized patched RTL, and the patched testbench
-runs on the patched RTL and on the ECO'd netlist. The configuration has its
-own rows in the run table and its own build and views folders (build/eco1 and
-views/eco1), so release 1.1's views and figures stay with the frozen
-configuration.
+Release 1.2 is laid out in full by the flow, from synthesis to GDS, with the
+constraints, floorplan, pin order and flow scripts of release 1.1. The
+scripts and patches in eco/, a functional ECO that adds the dropped-frame
+count to release 1.1's routed database, are not part of the build and run at
+commit cca02ad.

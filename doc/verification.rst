@@ -57,6 +57,13 @@ decoder          192 x 4, 8 bpp        random and over-wide delta widths, early 
 starve12         1344 x 6, 12 bpp      left half flat, right half random
 odd9             192 x 4, 9 bpp, then  natural content, chunks of 27 and 147 words, an odd
                  1344 x 2, 7 bpp       number of words
+drops            five frames of        natural content, with the first four frames cut after
+                 192 x 2, 8 bpp        4, 1, 1 and 1 blocks; the model codes only the fifth
+                                       frame and counts 4 drops (STATUS 59 after the fifth
+                                       start)
+fetch_cut        192 x 4 at 8 bpp      uniform random pixels: two frames at 8 bpp (the frame
+                 and 7 bpp, then       that a fetch reset cuts and the next one), two at
+                 384 x 4, 12 bpp       7 bpp (frames A and B) and one at 12 bpp (frame C)
 ===============  ====================  =====================================================
 
 Testbench
@@ -85,9 +92,11 @@ ring                 register reset values, reads and writes, pass-through, cut 
 reset_alone          each reset alone in mid-traffic: core reset in mid-packet (one packet
                      closed, receiver stays framed), fetch reset in mid-frame, lane reset in
                      mid-packet (254 null words), ring reset; an access in the first cycle
-                     after each reset; a frame dropped by an early tuser
+                     after each reset; a frame dropped by an early tuser; drops at a header
+                     write; fetch resets that cut a frame
 reset_all            all four resets together for 100 ns at seeded times, then a clean frame
-reset_sweep_input    fetch and core resets swept over the cycles of a beat's FIFO crossing
+reset_sweep_input    fetch and core resets swept over the cycles of a beat's FIFO crossing;
+                     fetch resets swept over a waiting frame start
 reset_sweep_link     core and lane resets swept over the cycles of a word's link crossing
 ===================  ========================================================================
 
@@ -189,55 +198,22 @@ end after any group (task any_length) must fail, and does, with a one-group
 frame at 8 bpp that leaves 24 bits. The proof rests on the reorder buffer
 marking the last group of a frame at that count, which only the bench checks.
 
-Release 1.2
------------
+Dropped-frame count
+-------------------
 
-Release 1.2 adds DROPPED in STATUS bits 3:1 as a functional ECO. The model,
-cases and bench of release 1.1 stay as described above. Their release 1.2
-versions are patches in eco/, which ``make eco-src`` applies to a copy of the
-sources in build/eco1/src in the order RTL, cases, model, bench. The
-sign-off configuration of the ECO, dsc_link_eco1, takes its RTL, bench, cases
-and model from that copy.
+The model keeps STATUS as the design does: frames started modulo 16, frames
+dropped modulo 8, and APPLIED, which a COMMIT clears and a frame start sets. A
+frame-start block that arrives while the open frame still lacks blocks counts
+as a drop, and the dropped frame is not coded. make_cases.py can cut a frame
+after a given number of blocks. It checks that the model drops as many frames
+as were cut, and that DROPPED after the last frame start equals that number
+modulo 8. Every case gets a status.hex file (line 0 the frame start count,
+then STATUS after each frame start in 2 hex digits) and a line in case.txt
+with the frame starts, the frames dropped and STATUS after the last start.
 
-Model and cases
-~~~~~~~~~~~~~~~
-
-The patched model keeps STATUS as the design does: frames started modulo
-16, frames dropped modulo 8, and APPLIED, which a COMMIT clears and a frame
-start sets. A frame-start block that arrives while the open frame still
-lacks blocks counts as a drop, and the dropped frame is not coded.
-make_cases.py can cut a frame after a given number of blocks. It checks that
-the model drops as many frames as were cut, and that DROPPED after the last
-frame start equals that number modulo 8. Every case gets a status.hex
-file and a line in case.txt with the frame starts, the frames dropped and
-STATUS after the last start. Run with ``--check`` from the patched copy, the
-generator reproduces the patched cases unchanged.
-
-=============  ==============================================================
-file           contents
-=============  ==============================================================
-status.hex     line 0 the frame start count, then STATUS after each frame
-               start in 2 hex digits
-=============  ==============================================================
-
-=====  ====================  =====================================================
-case   geometry              content
-=====  ====================  =====================================================
-drops  five frames of        natural content, with the first four frames cut after
-       192 x 2, 8 bpp        4, 1, 1 and 1 blocks. Each later frame start drops
-                             the open frame, so the model codes only the fifth
-                             frame and counts 4 drops (STATUS 59 after the fifth
-                             start).
-=====  ====================  =====================================================
-
-Testbench
-~~~~~~~~~
-
-The patched bench finds its cases in the tests/cases folder of the source
-tree that holds its own source file, so that when compiled from the patched
-copy it reads the patched cases. It reads status.hex with every case, checks
-it against beats.hex and lanes.hex, and takes from it which frames the case
-drops. It adds these checks:
+The testbench reads status.hex with every case, checks it against beats.hex
+and lanes.hex, and takes from it which frames the case drops. It checks
+DROPPED as follows:
 
 - Every STATUS read checks DROPPED against the drops that the bench has
   made. DROPPED never falls and never steps past the drops made since the
@@ -250,97 +226,116 @@ drops. It adds these checks:
 - run_case compares the step of DROPPED over each case with status.hex. The
   cases of the workload, content, history and stress runs drop no frame, so
   DROPPED must not move there.
-- The drop scenarios of release 1.1 read DROPPED after their drop: the fetch
-  reset in mid-frame, the frame dropped by an early tuser, and the drop
-  behind a link FIFO that tx_rdy holds full, which must be counted at the
-  frame start while the dropped frame's packet still waits to be closed.
-- After every reset, the access in the first ring cycle is now a STATUS read,
+- After every reset, the access in the first ring cycle is a STATUS read,
   followed by a read of ID. After a ring reset two STATUS reads go back to
   back from the release cycle, because the ring node's reset synchronizer
   holds the node in reset for the first, and at least one response must
   come.
 
-Three scenarios are new. frame_drops_back_to_back sends case drops with its
-frames back to back, so that each drop is decided while the copy handshake of
-the previous frame start may still be running. It reads STATUS all the while,
-compares DROPPED after each counted frame start with the model's value in
+frame_drops_back_to_back sends case drops with its frames back to back, so
+that each drop is decided while the copy handshake of the previous frame start
+may still be running. It compares DROPPED after each counted frame start with
 status.hex, and requires a read between every two drops. drop_reset starts a
 frame cut after two blocks and drops it with a frame of one block. The resets
 of its mask are pulsed at a given offset after the first beat of the one-block
 frame, with the drop in flight, and a whole frame follows. Every frame start
 counted is then a drop. After a core reset the last start is not a drop, and
-the drop in flight may be lost. For a core reset the bench can also send the
-two cut frames back to back, so that the drop waits behind the previous
-handshake. drop_reset_sweep steps drop_reset one ring_clk cycle at a time,
-each step with a random core_clk phase. A sweep of the core or ring reset must
-see the frame start that drops both counted and cut, and a core reset in the
-last step, after the count, must leave the drop counted.
+the drop in flight may be lost. drop_reset_sweep steps drop_reset one ring_clk
+cycle at a time, each step with a random core_clk phase.
 
-The bench keeps its twelve runs under the same names, and the new cases join
-them. The workload, content, history and stress runs check DROPPED on every
-STATUS read and its step over each case against status.hex, and the ring run
-checks it on every read from the reset values on. Every run that pulses a
-reset reads STATUS first after it. reset_alone runs with +seed=4, and
-reset_all with +seed=5 and +seed=6.
+Fetch resets, ring resets and drops at a header write
+-----------------------------------------------------
 
-===================  ========================================================================
-run                  release 1.2 checks
-===================  ========================================================================
-reset_alone          DROPPED after the fetch reset in mid-frame, the early tuser and the
-                     drop behind a full link, four back-to-back drops on case drops, each
-                     reset alone and all four together 20 to 40 ns after the first beat of
-                     the frame that drops
-reset_all            all four resets with a drop in flight at a seeded offset of 0 to
-                     140 ns
-reset_sweep_input    the fetch resets at beat 5 leave DROPPED unchanged, core reset in 16
-                     steps over 0 to 150 ns, core reset with the drop behind the previous
-                     handshake in 26 steps over 0 to 250 ns, fetch reset in 16 steps over
-                     0 to 150 ns
-reset_sweep_link     ring reset in 16 steps over -30 to 120 ns, lane reset in 16 steps over
-                     0 to 150 ns
-===================  ========================================================================
+The receiver notes the blocks accepted before a fetch reset. A packet with a
+good CRC then fails if its chunk number needs more whole blocks than that,
+because the rate buffer never lets chunk n go out before line n is coded.
+Good packets of a cut frame are still compared word for word with the model,
+and a cut frame that cannot have reached the link is taken off the expected
+frames, so anything that it sends is caught.
+
+=======================  =================  =================================================
+scenario                 run                stimulus and outcome
+=======================  =================  =================================================
+fetch_reset_frame        reset_alone        case fetch_cut at 192 x 4, 8 bpp. The first k
+                                            blocks back to back, k = 2 to 12, and a 100 ns
+                                            fetch reset while block k waits in the input
+                                            FIFO, then the frame's other blocks with tuser
+                                            low. Again with 30 blocks decoded before the
+                                            reset. No block after the reset may join the
+                                            frame, and the next frame start counts exactly
+                                            one drop.
+fetch_reset_start        reset_sweep_input  frames A and B at 7 bpp with tx_rdy low, B's
+                                            first block waiting for A's last packet. A
+                                            100 ns fetch reset 420 to 648 ns after tx_rdy
+                                            rises in 12 ns steps, then a commit of
+                                            WIDTH 2 and BPP 12 and frame C. Again with A
+                                            sent beforehand and the reset 0 to 28 ns after
+                                            B's first beat in 2 ns steps. C must run at
+                                            W = 384 and B = 12, and DROPPED must step by
+                                            one less than the frame starts counted. The
+                                            sweep must see resets both before and after
+                                            B's start takes blocks.
+ring_reset_stream        ring               back-to-back writes for a node five hops on,
+                                            one byte every ring_clk cycle, through nine
+                                            ring resets of 10 to 12 cycles that fall and
+                                            rise on each byte position. ring_out is framed
+                                            as the next node would frame it: whole
+                                            three-byte transactions in the order sent, and
+                                            no write taken by this node.
+drop_at_header_sweep     reset_alone        case noisy6 with tx_rdy low until the link FIFO
+                                            is full, four words let out, then a frame
+                                            start that drops the frame while one more word
+                                            goes out, on 3 lane edges by 6 fetch edges from
+                                            one phase of the three clocks. Each lane edge
+                                            must give both outcomes (no packet, and a
+                                            closed packet), DROPPED steps once, and the next
+                                            frame comes out clean.
+=======================  =================  =================================================
+
+The ring monitor holds ring_out_valid to ring_in_valid one cycle earlier at
+every edge, in reset too. A transaction whose hop byte arrives while the node
+is in reset must pass unchanged to its end. Within two ring_clk cycles of an
+edge of ring_rst_n the node may be in reset or out of it, so there a hop byte
+that passes unchanged marks its transaction as begun in the reset. An empty
+packet must carry the inverted CRC of its six header bytes.
+
+Each scenario can also run alone under its own name (for example
++test=fetch_reset_frame). Sign-off takes at most twelve bench runs, so the
+scenarios join the runs named above.
 
 Results
-~~~~~~~
-
-The bench figures come from running the bench under Verilator on the
-patched copy and on the frozen sources. Coverage and mutants come from
-sign-off's function checks (``signoff run`` with ``--only
-design,bench,coverage,mutants``) on a copy of the project in which the
-patched sources replace the frozen ones.
+-------
 
 =======================================  ======================  =========================
 figure                                   result                  run
 =======================================  ======================  =========================
-bench, patched bench on patched RTL      12 of 12 runs pass,     Verilator, patched copy
-                                         5.68 s together (40 s
-                                         allowed)
-bench, frozen bench on frozen RTL        12 of 12 runs pass,     Verilator, frozen sources
-                                         3.17 s together
-bench, patched bench on frozen RTL       9 of 12 runs pass       Verilator, patched bench
-                                                                 with the frozen RTL
-line coverage                            98.998% (1186 of 1198)  sign-off function checks
-branch coverage                          98.499% (525 of 533)    sign-off function checks
-mutants over all modules                 29 of 30 caught         sign-off function checks
-mutants in control logic                 20 of 20 caught         sign-off function checks
+RESULTS_TABLE
 =======================================  ======================  =========================
 
-On the frozen RTL, which reads 0 in bits 3:1, the patched bench fails
-reset_alone (+seed=4) with "fetch reset in mid-frame: DROPPED up by 0 with 2
-frame starts counted", and fails reset_sweep_input and reset_sweep_link. The
-other runs make no drop, or only drops that a reset of the same scenario may
-lose, so they pass there. The mutant that survives the default draw is the bit
-packer's partial-word flush (dsc_bit_packer.sv, line 33), which the formal
-proof above covers. No mutant of the new logic survives.
+Each new scenario fails on the RTL before the corresponding correction, with
+the bench's own lines:
 
-``make eco-test`` applies the patches and runs the lock, design, bench,
-coverage and mutants checks of dsc_link_eco1. CI runs its lock, design and
-bench checks after ``make eco-src``. ``make signoff`` runs every check of
-dsc_link_eco1 on the ECO'd layout, gate-level simulation of the patched bench
-included.
+==================  ===================================================================
+scenario            first failure on the RTL before the correction
+==================  ===================================================================
+fetch_reset_frame   "frame started on the link with no frame offered" (k = 2, 7 to 12);
+                    with 30 blocks decoded "packet slice 0 chunk 2 has a good CRC but
+                    needs 48 blocks, and the fetch reset cut its frame after 30", then
+                    "DROPPED reads 0, expected 1"
+fetch_reset_start   "frame header B 7 C 84, expected B 12 C 288", then "DROPPED reads 0,
+                    expected 1"
+ring_reset_stream   "ring_out: transaction cut after 1 bytes", and the ring monitor's
+                    "ring_out_valid 0 one cycle after ring_in_valid 1 (ring reset 1)"
+drop_at_header      "chunk length 42338: the packet would not end on lane 3", then
+                    "packet slice 1 chunk 0: CRC 0000, 429c expected"
+==================  ===================================================================
+
+The empty-packet CRC check fails on a copy of the lane control whose empty
+packets carry the inverted CRC with one bit flipped ("empty packet slice 1
+chunk 0: CRC e14b, the inverted e04b of its header expected").
 
 Known limitations
-~~~~~~~~~~~~~~~~~
+-----------------
 
 - Metastability cannot be produced in RTL simulation, so the torn count of
   design review finding E2 cannot be tested on the bench. The crossings
@@ -350,12 +345,21 @@ Known limitations
 - A core reset clears core_drop, but the next hand-over loads it from
   drop_pending before any count, so that reset has no visible effect. A
   mutant that removes it cannot be caught.
-- The fetch resets at beat 5 in reset_sweep_input, kept from release 1.1,
-  never produce a drop. They check only that DROPPED does not move, and the
-  fetch-reset drops are covered by the fetch reset in mid-frame and the
-  fetch-reset sweep of drop_reset_sweep.
+- The fetch resets at beat 5 in reset_sweep_input never produce a drop. They
+  check only that DROPPED does not move.
 - The check that DROPPED is read after each drop in frame_drops_back_to_back
   assumes that counted frame starts are at least about 12 ring_clk cycles
   apart.
-- The patched bench runs on netlists only in sign-off's gatesim check, which
-  make signoff runs and make eco-test and CI do not.
+- On the RTL before the correction, fetch_reset_frame was seen failing for
+  k = 2 and 7 to 12 only, and the copy-window sweep at its first two offsets,
+  because a run stops after ten errors.
+- fetch_reset_start tells a reset during B's start from a later one by the
+  number of B's blocks sent (at most two), which only approximates the state
+  of the start.
+- From the lanes alone, a drop in the cycle of the header write looks like a
+  drop after an earlier header. That the sweep of drop_at_header_sweep meets
+  the cycle (two attempts in eighteen) was seen on an instrumented copy of
+  the RTL, and the sweep is phase-aligned only at a core_clk period of 1.0
+  ns. The sweep check fails if either outcome goes missing.
+- The framing check of ring_reset_stream accepts hop 0x05 or 0x04 anywhere.
+  The ring monitor holds the exact rule.
