@@ -309,11 +309,17 @@ Results
 =======================================  ======================  =========================
 figure                                   result                  run
 =======================================  ======================  =========================
-RESULTS_TABLE
+bench                                    12 of 12 runs pass      make test at 136f638
+line coverage                            99.007% (1196 of 1208)  make test at 136f638
+branch coverage                          98.330% (530 of 539)    make test at 136f638
+mutants over all modules                 29 of 30 caught         make test at 136f638
+mutants in control logic                 20 of 20 caught         make test at 136f638
 =======================================  ======================  =========================
 
-Each new scenario fails on the RTL before the corresponding correction, with
-the bench's own lines:
+The mutant that survives the default draw is the bit packer's partial-word
+flush (dsc_bit_packer.sv, line 33), which the formal proof above covers. Each
+new scenario fails on the RTL before the corresponding correction, with the
+bench's own lines:
 
 ==================  ===================================================================
 scenario            first failure on the RTL before the correction
