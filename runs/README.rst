@@ -132,3 +132,14 @@ sits beside this table.
      - 0
      - 0 deck, 0 router
      - r09_eco1_trials.rst
+   * - r10
+     - f61b786
+     - release 1.2 from an empty build folder, stopped after the detailed route; no ECO stage, GDS, views or sign-off
+     - 81,828 at detailed route
+     - 38,323
+     - +15.2 (func, SS, flow's extraction after the detailed route)
+     - 0
+     - not measured
+     - 0
+     - 0 router
+     - r10_release_1_2.rst

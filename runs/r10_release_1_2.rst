@@ -1,0 +1,113 @@
+r10: release 1.2 laid out in full
+=================================
+
+Run r10 built release 1.2 from an empty build folder on 8 threads, from a
+clean checkout of commit f61b786: the RTL with the dropped-frame count and
+the corrections of the frame control, the ring node and the link packer, and
+release 1.1's constraints, floorplan and flow. Every stage ran once.
+The run was stopped after the detailed route, at the start of the ECO
+stage, so the ECO stage, fill, GDS, the views and sign-off did not run
+(below).
+
+Faults corrected
+----------------
+
+Frame control and fetch reset. The input FIFO's flush reached only the
+decoder, so an open frame kept block_accept after a fetch reset and took the
+blocks that followed it at the places of the blocks that the FIFO had lost.
+A frame start already decided went on through its copy and took the next
+tuser-high block, a later frame's, as its first block. The frame control now
+takes beat_flush. A flush while the open frame lacks blocks sets frame_cut,
+which stops block_accept until the next copy, and a flush during a start
+sets start_cut, so that the frame opens with frame_cut set and the state
+machine goes back to idle with the blocks held. On the RTL before the change
+the bench reads:
+
+.. code-block:: text
+
+   frame started on the link with no frame offered
+   packet slice 0 chunk 2 has a good CRC but needs 48 blocks, and the fetch reset cut its frame after 30
+   frame header B 7 C 84, expected B 12 C 288
+
+Ring node in reset. ring_out_valid and ring_out_data were cleared by the
+synchronized ring reset, and the hop byte was still counted down in reset,
+so a 100 ns reset lost ten bytes and the next node framed every later
+transaction one byte off. The output flops now have no reset and the node
+passes every byte unchanged while in reset. The bench reads on the RTL
+before the change:
+
+.. code-block:: text
+
+   ring_out: transaction cut after 1 bytes
+   ring_out_valid 0 one cycle after ring_in_valid 1 (ring reset 1)
+
+Drop at a header write. The link packer set abort_pending on frame_drop only
+in state WRITING, and in the cycle of start_packet the state is still
+NEXT_PACKET, so a header written in the cycle of the drop had no close
+entry and went out alone. start_packet now also sets abort_pending. The
+bench reads on the RTL before the change:
+
+.. code-block:: text
+
+   chunk length 42338: the packet would not end on lane 3
+   packet slice 1 chunk 0: CRC 0000, 429c expected
+
+With the corrections the twelve bench runs pass, with line coverage 99.0%,
+branch coverage 98.3% and mutants 29 of 30 and 20 of 20 (make test at
+136f638).
+
+Stages
+------
+
+Stage figures from the flow's summary (build/flow/reports/summary.txt), SS
+on the flow's estimates (the detailed route on its own extraction):
+
+===============  =======  ======  =================================  ========
+stage            cells    SLVT    core_clk WNS / TNS (ps)            time (s)
+===============  =======  ======  =================================  ========
+synthesis        84,539                                              271
+global place                                                         456
+repair           80,306   2.0%    +2.6 / 0                           753
+lane tree        80,318   2.0%    +2.6 / 0                           216
+clock tree       81,298   3.2%    -1,400.0 (enable nets unbuffered)  11,156
+tree repair      81,648   3.2%    +2.0 / 0                           502
+shift hold       81,798   3.2%    -61.0 / -11,061.6                  676
+global route     81,828   3.2%    -2.0 / -2.0, overflow 0            1,035
+detailed route   81,828   3.2%    +15.2 / 0 (extracted)              5,567
+===============  =======  ======  =================================  ========
+
+The clock tree stage took 3.1 hours, most of it in the step that tries each
+SRAM clock leaf on every parent net of its tree with the wires estimated
+again after each trial (about ten minutes an SRAM). Its summary reads
+-1,400 ps on core_clk because the slice gate enables are still single nets
+of up to 243 pins there. The tree repair builds them as buffer trees and
+brings core_clk to +2.0 ps.
+
+The shift-mode hold repair added 150 buffers and took the flow's core_clk
+setup from +2.0 to -61.0 ps at SS. The library's hold checks on D carry no
+scan-enable condition, so some of its buffers sit on functional D paths.
+The global route stage's setup repair (478 endpoints, 18 buffers inserted,
+21 cells resized) brought core_clk back to -2.0 ps on one endpoint, with
+overflow 0. The tx_lclk groups read about -80 ps in these summaries because
+a session with both corners mixes the forwarded clocks' latency, as in every
+earlier run; the lane window script is their measure.
+
+Not run
+-------
+
+The detailed route ended with no violations and no unrouted net. Its
+markers went from 21,104 after the first pass to 2,317, 1,264, 29, 2, 1, 1
+and 0, in 77 minutes at a peak of 29.1 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 09:34:42, elapsed time = 01:17:15, memory = 25803.86 (MB), peak = 29127.52 (MB)
+   detail_route   violations 0 unrouted 0
+   detail_route   slow core_clk 15.2/0.0, fetch_clk 108.6/0.0, lane_clk 1245.2/0.0, path delay 56.1/0.0, ring_clk 4598.4/0.0, scan_clk 2134.3/0.0, ...
+
+On the extracted wires of the routed database the flow reads +15.2 ps of
+core_clk setup at SS (r09: +19.8 ps at the same stage). The ECO stage, fill, GDS, the views and make, fill, GDS, the views and make
+signoff did not run, so release 1.2 has no sign-off figures and is not
+signed off. make signoff on a checkout whose build folder holds r10's
+stages continues from the last stage that finished, since each stage is
+redone only when the content of its inputs changes.

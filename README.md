@@ -14,9 +14,11 @@ core_clk at SS (0.63 V, 100 C).
 
 **Status: not signed off.** Release 1.2 adds a dropped-frame count to
 STATUS and corrects three faults of release 1.1 (below). Its RTL, testbench
-and documents are complete, and run r10 lays it out from an empty build
-folder with the flow of commit f61b786. No make signoff has run on release
-1.2 yet, so there are no sign-off figures for it. Release 1.1 (commit
+and documents are complete. Run r10 laid it out from an empty build folder
+with the flow of commit f61b786 as far as the detailed route (0 violations,
+overflow 0, +15.2 ps of core_clk setup at SS on the flow's extraction,
+runs/r10_release_1_2.rst) and was stopped there. The ECO stage, GDS, views
+and make signoff have not run on release 1.2, so it has no sign-off figures. Release 1.1 (commit
 36fe4d9, run r08), which keeps the three faults, is no longer offered, and
 the figures below are its own, kept for comparison until r10's sign-off.
 
@@ -85,9 +87,10 @@ SLVT and pin check, the hold-cell classes and the SRAM clock check.
 
 Open:
 
-- Release 1.2 is not signed off: run r10, make signoff with --record and
-  --release, and the views of release 1.2 are still to come. views/ holds
-  release 1.1's.
+- Release 1.2 is not signed off. The rest of run r10 (the ECO stage, fill
+  and GDS), its views and their commit, and make signoff with --record and
+  --release are still to run. views/ and the integration notes' figures are
+  still release 1.1's (r08).
 - Each sign-off figure above comes from one run. r08 and r09, two runs of
   release 1.1 from empty build folders with the same flow inputs, did not
   route wire for wire alike (their timing models differ by about 1 ps in 340
