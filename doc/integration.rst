@@ -763,7 +763,9 @@ frame start. Like the other crossings, it needs no constraint at the top
 level.
 
 Release 1.2 is laid out in full with the floorplan, pin order and flow of
-release 1.1, and its views replace release 1.1's in ``views/``.
+release 1.1. The views under ``views/`` and the figures of these notes are
+still release 1.1's (run r08), because release 1.2's layout has no final
+database yet.
 
 Open items
 ----------
