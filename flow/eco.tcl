@@ -137,7 +137,6 @@ proc leaf_score {offset slow slew} {
 }
 set changed {}
 set resized 0
-set moved_parents {}
 foreach leaf [$block getInsts] {
   if {![string match *_ram_clock_leaf [$leaf getName]]} {
     continue
@@ -236,7 +235,6 @@ foreach leaf [$block getInsts] {
       foreach net [list $parent_net $above] {
         $net setDoNotTouch [dict get $held $net]
       }
-      lappend moved_parents $parent_net
       if {$chosen eq $master} {
         incr resized
       }
@@ -251,8 +249,7 @@ foreach leaf [$block getInsts] {
 }
 
 
-# Only the changed cells may move while they are legalized, and the wires of their nets are
-# routed again.
+# Only the changed cells may move while they are legalized.
 # Global route follows the edits below incrementally, so it starts before them: nets that repair
 # makes before the start get no guides and stay unrouted.
 set top_layer [lindex $signal_layers 1]
@@ -469,21 +466,17 @@ if {[llength $changed]} {
   }
   check_placement -verbose
 
-  foreach leaf $changed {
-    foreach iterm [$leaf getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  foreach net $moved_parents {
-    if {[$net getWire] ne "NULL"} {
+  # Every signal net is routed again, not only those of the changed cells. On r10's layout the
+  # router, keeping the other wires, stopped in its third pass with DRT-1231 (no access point) on
+  # two flop pins far from any change, after 42 minutes. A route from empty wires is the same
+  # work as the detailed route stage, which ran clean on this placement.
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 5 -verbose 1
   set violations [drt::detailed_route_num_drvs]
 } else {
   set violations 0
