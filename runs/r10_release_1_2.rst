@@ -4,10 +4,11 @@ r10: release 1.2 laid out in full
 Run r10 built release 1.2 from an empty build folder on 8 threads, from a
 clean checkout of commit f61b786: the RTL with the dropped-frame count and
 the corrections of the frame control, the ring node and the link packer, and
-release 1.1's constraints, floorplan and flow. Every stage ran once.
-The run was stopped after the detailed route, at the start of the ECO
-stage, so the ECO stage, fill, GDS, the views and sign-off did not run
-(below).
+release 1.1's constraints, floorplan and flow. It was stopped after the
+detailed route and resumed later from the same build folder, where each
+stage is redone only when the content of its inputs changes. The ECO stage
+failed once in the router and was changed (commit 8edebd9, below), and fill,
+GDS, the views and make signoff followed on that commit.
 
 Faults corrected
 ----------------
@@ -92,8 +93,8 @@ overflow 0. The tx_lclk groups read about -80 ps in these summaries because
 a session with both corners mixes the forwarded clocks' latency, as in every
 earlier run; the lane window script is their measure.
 
-Not run
--------
+Detailed route
+--------------
 
 The detailed route ended with no violations and no unrouted net. Its
 markers went from 21,104 after the first pass to 2,317, 1,264, 29, 2, 1, 1
@@ -106,8 +107,52 @@ and 0, in 77 minutes at a peak of 29.1 GB:
    detail_route   slow core_clk 15.2/0.0, fetch_clk 108.6/0.0, lane_clk 1245.2/0.0, path delay 56.1/0.0, ring_clk 4598.4/0.0, scan_clk 2134.3/0.0, ...
 
 On the extracted wires of the routed database the flow reads +15.2 ps of
-core_clk setup at SS (r09: +19.8 ps at the same stage). The ECO stage, fill, GDS, the views and make, fill, GDS, the views and make
-signoff did not run, so release 1.2 has no sign-off figures and is not
-signed off. make signoff on a checkout whose build folder holds r10's
-stages continues from the last stage that finished, since each stage is
-redone only when the content of its inputs changes.
+core_clk setup at SS (r09: +19.8 ps at the same stage).
+
+ECO stage
+---------
+
+The ECO stage resized ten of the twelve SRAM clock leaves, found no hold
+violation on the extracted wires, and sized up the drivers of three slow
+nets. The scan_mode net into the test-enable tree and the lane clock mux
+read 524.1 ps at SS with a BUFx3 and 394.5 ps with a BUFx24, so its loads
+were cut in two under three new buffers, as in r07 and r08.
+
+.. code-block:: text
+
+   u_slice1/u_line_b/u_ram_clock_leaf: ICGx4_ASAP7_75t_SL to ICGx8DC_ASAP7_75t_SL in a gap of 2.59 um, 0 row cells moved aside, SRAM at -4.3 ps from its earliest launching register at FF (was +3.2), at 274.8 ps at SS (was 290.9), clock pin slew 28.8 ps at SS
+   eco            hold repair added 0 buffers
+   net10250: 524.1 ps, driver place10250 BUFx3_ASAP7_75t_L to BUFx24_ASAP7_75t_L in a gap of 24.89 um, 394.5 ps
+   net10250: loads cut in two under slow_net_buffer_2 and 3, both under slow_net_buffer_1
+
+The stage then routed the changed nets with the other wires kept. The
+router's markers went from 228 after the first pass to 56 after the second,
+and the third pass stopped the stage after 42 minutes of routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slice1/u_predictor/pre_eb\[79\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_decoder/staging\[44\]$_DFFE_PP_/SI does not have access point
+   Error: eco.tcl, 490 DRT-1231
+
+Both flops are more than 15 um from every changed cell, and the pin access
+pass before the route had found an access point for every pin. The router's
+own fault was not traced further. Commit 8edebd9 removes the wires of every
+signal net after the edits, so that the router works from the global route
+as in the detailed route stage, which had run clean on the same placement.
+The second attempt made the same edits and routed clean in 73 minutes at a
+peak of 31.1 GB, with markers going from 21,057 to 2,335, 1,310, 40, 1 and
+0:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 09:02:32, elapsed time = 01:13:29, memory = 28241.36 (MB), peak = 31102.81 (MB)
+   eco            leaves resized 10, cells changed 19, violations 0
+   eco            slow core_clk 11.4/0.0, fetch_clk 104.0/0.0, lane_clk 1245.6/0.0, path delay 57.6/0.0, ring_clk 4598.1/0.0, scan_clk 2140.9/0.0, ...
+
+The stage took 6,519 s. Its routed wires are no longer those of the
+detailed route stage, so the hold repair of the ECO stage ran on parasitics
+that the final route has replaced. Sign-off's hold check on the
+final wires covers that (below).
+
+@@SIGNOFF@@

@@ -48,7 +48,7 @@ reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.u_commit.committed[28]", "u_lane0.tx_d[7]"]
+from = ["u_input_fifo.entries[5][1]", "u_lane0.tx_v"]
 to = ["scan_out"]
 reason = "last flops of scan chains that end outside core_clk; scan_out is read only in shift mode, where every register runs on scan_clk, and the functional output budget on core_clk only bounds the wire"
 
