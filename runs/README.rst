@@ -133,13 +133,13 @@ sits beside this table.
      - 0 deck, 0 router
      - r09_eco1_trials.rst
    * - r10
-     - f61b786
-     - release 1.2 from an empty build folder, stopped after the detailed route; no ECO stage, GDS, views or sign-off
-     - 81,828 at detailed route
+     - f61b786 to 8edebd9, sign-off at 040d201
+     - release 1.2 in full, from an empty build folder (stopped after the detailed route, resumed, ECO stage changed once): SIGNOFF FAIL on slew (43 pins, one net and one port buffer) and on the crossing list of the scan chain ends, which passed after its change
+     - 81,831
      - 38,323
-     - +15.2 (func, SS, flow's extraction after the detailed route)
+     - +11.4 (func, SS)
+     - 0 (func)
+     - +7.8 ps at FF
      - 0
-     - not measured
-     - 0
-     - 0 router
+     - 0 deck, 0 router
      - r10_release_1_2.rst

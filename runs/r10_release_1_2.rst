@@ -155,4 +155,110 @@ detailed route stage, so the hold repair of the ECO stage ran on parasitics
 that the final route has replaced. Sign-off's hold check on the
 final wires covers that (below).
 
-@@SIGNOFF@@
+Sign-off
+--------
+
+The views were built from r10's final database and committed (040d201),
+and ``make signoff SIGNOFF_ARGS=--record`` ran on that commit with the
+build folder of the run:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 17 items passed, 231 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_lane0.tx_v (lane_clk) to scan_out[7] (core_clk). [...]
+           fail other/u_ring.u_commit.committed[28]: u_ring.u_commit.committed[28], u_lane0.tx_d[7], scan_out: matches no crossing that an earlier entry has not taken [...]
+           fail qualified/u_input_fifo.entries: scan_out[6] takes u_input_fifo.entries with no select, enable or clock gate that follows from a listed synchroniser out of fetch_clk [...]
+   FAIL  electrical   7 of 13 items passed, 1097 s
+           fail slew/func/SS: 43 pins over; worst u_slice1/u_line_buffer/_3181_/B 0.3443 ns (at most 0.32), u_slice1/u_line_buffer/_3182_/A2 0.3442 ns (at most 0.32)
+           fail slew/func/FF: 44 pins over; worst u_slice1/u_line_buffer/_3181_/B 0.3531 ns (at most 0.32), u_slice1/u_line_buffer/_3182_/A2 0.3531 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1107 s
+   PASS  drc          3 of 3 items passed, 1788 s
+   PASS  routing      6 of 6 items passed, 2207 s
+   PASS  faults       9 of 9 items passed, 1081 s
+   SIGNOFF FAIL dsc_link (not signed off): 28 passed; failed: crossings, electrical; not applicable: frozen, antenna, levels, record
+
+Crossings. The configuration excepts the path from the last flop of each
+scan chain that ends outside core_clk to its scan_out pin, and it named the
+chain ends of release 1.1's stitch. The stitch of release 1.2 ends chain 6
+on u_input_fifo.entries[5][1] and chain 7 on u_lane0.tx_v. With those names
+(e66e0ae), ``signoff run --only crossings`` on the same layout read:
+
+.. code-block:: text
+
+   PASS  crossings    17 of 17 items passed, 189 s
+           note: listed with a reason, and not verified: other/u_input_fifo.entries[5][1]
+
+Slew. 42 of the pins over the limit are loads of one net,
+u_slice1/u_line_buffer/net7376 (112 loads, driven by a BUFx10), and the
+other is the output of the scan_out[2] port buffer. The ECO stage sizes the
+driver of every net over 304 ps, measured on the wires of the detailed
+route stage, and only then routes every net again. Read with the flow's
+extraction at SS:
+
+=========================================  =====================  ==================
+pin                                        detailed route wires   final wires
+=========================================  =====================  ==================
+u_slice1/u_line_buffer/_3181_/B (rise)     282.3 ps               344.3 ps
+scan_out_buffer_2/Y (rise)                 326.8 ps               326.0 ps
+=========================================  =====================  ==================
+
+So the first net grew slow in the final route, after the stage had judged
+it. The second was already over the limit, but the stage reads a net's slew
+at the cell inputs that it drives, and this net drives only a port. Both
+causes are in the ECO stage, and the fix (a slew pass on the final wires
+that reads output-port nets too, with an incremental route of the resized
+drivers) has not run. The miss stands in signoff/pending.
+
+Every other check of the command passed, among them slack in both modes at
+SS, TT and FF, hold at +7.8 ps at FF, DRC, LVS, routing, IR drop and the
+planted faults. The project's own checks of make signoff:
+
+.. code-block:: text
+
+   check_floorplan: passed
+   | core_clk_skew                | SS     |      56.6 |        60 | ok     |
+   | core_clk_insertion           | SS     |     310.8 |       320 | ok     |
+   | tx_lclk_lane_skew            | FF     |       1.4 |       150 | ok     |
+   | 2     | func   | SS     |          -12.6 |          18.2 |         21.8 |        27.4 | ok     |
+   PASS hold_cells 352, limit 3300
+   PASS hold_area 35.93, limit 243.96
+   PASS SRAM clock offsets at FF
+   XCHECK PASS
+   PASS scan shift: 8 chains through build/flow/6_final.v
+
+The pin order report is the same as r08's, pin for pin.
+
+=====================================  ==================  ==================
+figure                                 r08 (release 1.1)   r10 (release 1.2)
+=====================================  ==================  ==================
+placed cells                           81,685              81,831
+standard-cell area                     11,177 um2          11,237 um2
+utilization                            54.8%               55.0%
+wire length                            522,758 um          526,735 um
+power at the workload                  70.2 mW             70.3 mW
+setup, worst, SS                       +12.9 ps            +11.4 ps
+hold, worst, FF                        +7.5 ps             +7.8 ps
+worst slew                             under 320 ps        353.1 ps (FF)
+clock-pin slew, TT (sign-off)          48.2 ps             50.0 ps
+IR drop                                1.16%               1.03%
+hold-repair cells                      365                 352
+hold-repair cell area                  37.25 um2           35.93 um2
+core_clk insertion, SS                 308.5 ps            310.8 ps
+core_clk skew, SS                      57.5 ps             56.6 ps
+core_clk skew, FF                      41.3 ps             45.3 ps
+SRAMs in time at FF                    12 of 12            12 of 12
+fetch_clk skew, insertion, SS          23.9 ps, 205.6 ps   15.9 ps, 193.3 ps
+tx_lclk spread, SS / FF                0.4 / 0.6 ps        1.7 / 1.4 ps
+lane_clk insertion, flops / pins, SS   148.3 / 217.3 ps    155.6 / 232.8 ps
+lane window, SS                        -5.2 to +27.1 ps    -12.6 to +18.2 ps
+lane window, FF                        -4.3 to +12.7 ps    -9.1 to +6.6 ps
+=====================================  ==================  ==================
+
+What was not run
+----------------
+
+``signoff run --release`` did not run, because make signoff did not pass.
+No repeat of release 1.2 from an empty build folder has run, so the
+committed views match r10's own build folder only. The crossings check
+passed in a run of its own after the configuration change, not within a
+full make signoff.
