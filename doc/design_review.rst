@@ -196,7 +196,7 @@ R1 to R5 are the findings.
        earliest of those registers at FF with OCV, and no earlier at SS than
        the core_clk skew limit allows.
      - SRAM clock check (make sram-clock) on the final layout at SS and FF,
-       part of make signoff: 12 of 12 SRAMs in time at FF in run r08
+       part of make signoff: 12 of 12 SRAMs in time at FF in run r10
    * - R2
      - Aligning an SRAM clock removes only its lateness. A register that
        launches straight into an SRAM input still needs about 35 ps of delay
@@ -208,7 +208,7 @@ R1 to R5 are the findings.
        library's delay cells HB1xp67 to HB4xp67 serve the hold repairs, and
        the target counts area as well as cells.
      - hold-cell classes (make hold-classes) on the final layout, against
-       release 1.0, part of make signoff: 365 cells and 37.25 um2 in run r08
+       release 1.0, part of make signoff: 352 cells and 35.93 um2 in run r10
    * - R3
      - The gated line SRAMs take a clock gate as leaf. A gate placed by
        global placement and legalization drifts from the pin as in release
@@ -219,8 +219,8 @@ R1 to R5 are the findings.
        from then on. The clock tree stage only hangs it from the tree, and
        the clock tree and ECO stages size it. A wider leaf grows away from
        its SRAM and moves only row cells that are free to move.
-     - SRAM clock check and clock report on the final layout (run r08:
-       core_clk skew 57.5 ps and insertion 308.5 ps at SS)
+     - SRAM clock check and clock report on the final layout (run r10:
+       core_clk skew 56.6 ps and insertion 310.8 ps at SS)
    * - R4
      - Fewer cells raise the SLVT share by about 4% of itself.
      - minor

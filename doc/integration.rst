@@ -7,8 +7,8 @@ configured over the register ring on the north edge, and drives the panel PHY
 over four byte lanes with forwarded clocks on the east edge. The PHY PLL's
 keep-out takes the south-east corner. The block is integrated as a black box
 from the views below, and everything that the top level has to respect at the
-block's boundary is given here. Figures are from run r08 unless a table says
-otherwise.
+block's boundary is given here. Figures are from run r10, the layout of
+release 1.2, unless a table says otherwise.
 
 Views
 -----
@@ -160,7 +160,7 @@ serves the PHY's capture, and the 50 ps window stays with the figures below.
 Lane skew
 ~~~~~~~~~
 
-Run r08, final database, with the parasitics that the sign-off command
+Run r10, final database, with the parasitics that the sign-off command
 extracted, one corner in each session (``make lane-skew``). The insertion is
 the late arrival of lane_clk's rising edge at the tx_lclk pin. A change is
 the arrival of tx_d or tx_v at its pin less the arrival of tx_lclk at its pin,
@@ -170,43 +170,43 @@ negative before the edge.
 ====  ======  ==============  =============  ===========
 lane  corner  insertion (ps)  earliest (ps)  latest (ps)
 ====  ======  ==============  =============  ===========
-0     SS      217.3           -4.0           20.0
-1     SS      217.1           -4.2           27.1
-2     SS      216.9           -5.2           26.0
-3     SS      216.9           -4.8           18.3
-0     FF      135.9           -3.0           9.5
-1     FF      135.4           -3.3           12.7
-2     FF      135.6           -4.3           11.5
-3     FF      136.0           -3.7           8.6
+0     SS      232.8           -11.9          13.6
+1     SS      231.1           -12.0          14.1
+2     SS      232.3           -12.6          18.2
+3     SS      231.2           -12.2          11.8
+0     FF      147.3           -8.6           4.7
+1     FF      145.9           -8.8           4.9
+2     FF      146.7           -9.1           6.6
+3     FF      146.6           -9.0           4.0
 ====  ======  ==============  =============  ===========
 
-The four tx_lclk pins lie within 0.4 ps of each other at SS and 0.6 ps at FF,
+The four tx_lclk pins lie within 1.7 ps of each other at SS and 1.4 ps at FF,
 against the limit of 150 ps.
 
 The timing models give each lane's window as its tx_d and tx_v arcs from
 lane_clk less its tx_lclk arc, at a 5 fF pin load (``make liberty-window``,
-the models of run r08). The table compares them with the lane skew above.
+the models of run r10). The table compares them with the lane skew above.
 
 ====  ======  ===============  ===============  ===================
 lane  corner  model (ps)       lane skew (ps)   model less lane
                                                 skew (ps)
 ====  ======  ===============  ===============  ===================
-0     SS      7.0 to 10.5      -4.0 to 20.0     +11.0, -9.5
-1     SS      6.7 to 17.3      -4.2 to 27.1     +10.9, -9.8
-2     SS      5.7 to 16.2      -5.2 to 26.0     +10.9, -9.8
-3     SS      6.0 to 8.9       -4.8 to 18.3     +10.8, -9.4
-0     TT      5.3 to 6.6       not measured
-1     TT      5.0 to 11.3      not measured
-2     TT      4.0 to 10.1      not measured
-3     TT      4.4 to 5.5       not measured
-0     FF      3.2 to 4.6       -3.0 to 9.5      +6.2, -4.9
-1     FF      2.8 to 7.6       -3.3 to 12.7     +6.1, -5.1
-2     FF      1.8 to 6.4       -4.3 to 11.5     +6.1, -5.1
-3     FF      2.4 to 3.6       -3.7 to 8.6      +6.1, -5.0
+0     SS      -0.6 to 3.5      -11.9 to 13.6    +11.3, -10.1
+1     SS      -0.7 to 4.0      -12.0 to 14.1    +11.3, -10.1
+2     SS      -1.4 to 7.9      -12.6 to 18.2    +11.2, -10.3
+3     SS      -1.0 to 1.8      -12.2 to 11.8    +11.2, -10.0
+0     TT      -0.8 to 1.0      not measured
+1     TT      -1.0 to 1.2      not measured
+2     TT      -1.4 to 3.8      not measured
+3     TT      -1.2 to -0.2     not measured
+0     FF      -2.3 to -0.5     -8.6 to 4.7      +6.3, -5.2
+1     FF      -2.4 to -0.3     -8.8 to 4.9      +6.4, -5.2
+2     FF      -2.7 to 1.2      -9.1 to 6.6      +6.4, -5.4
+3     FF      -2.6 to -1.3     -9.0 to 4.0      +6.4, -5.3
 ====  ======  ===============  ===============  ===================
 
-The model's window is narrower by 9.4 to 11.0 ps on each side at SS and 4.9
-to 6.2 ps at FF, close to 5% of the tx_lclk insertion at each corner. That is
+The model's window is narrower by 10.0 to 11.3 ps on each side at SS and
+5.2 to 6.4 ps at FF, close to 5% of the tx_lclk insertion at each corner. That is
 the early and late derate of the sign-off constraints, which the lane skew
 applies beyond the shared path and the model writer sets aside. No run has
 separated this from other differences, such as the lane_clk input slew that
@@ -219,7 +219,7 @@ Pin order
 The lanes sit on the east edge in the PHY's lane order, lane 0 to the north.
 Each lane's pins are 1.152 um apart with tx_lclk in the middle on M6, and
 tx_rdy at the north end of the group. ``make pin-order`` writes the table
-from the final database. Run r08:
+from the final database. Run r10, the same as release 1.1's (run r08):
 
 .. list-table:: East-edge pins, north to south
    :header-rows: 1
@@ -497,7 +497,7 @@ from the final database. Run r08:
 
 The other edges hold the AXI, scan, clock and reset pins on the west edge,
 the ring on the north edge, and lane_clk and lane_rst_n on the south edge
-just west of the keep-out. Run r08:
+just west of the keep-out. Run r10, the same as run r08:
 
 .. list-table:: Pins of the other edges, along each edge (y on the west edge, x on the north and south edges)
    :header-rows: 1
@@ -666,11 +666,11 @@ VSS     M9     2.28, 23.88, 45.48, 67.08, 88.68, 110.28, 131.88, 153.48
 ======  =====  ==========================================================
 
 The static drop inside the block, with ideal supplies on the M9 straps, was
-1.16% (8.1 mV, VSS; VDD 1.12%) at 70.2 mW, the workload's power at TT (run
-r08, sign-off ir and power). The SRAMs count at their stated
-powers, so the figure is an estimate. The limit of 2.5% per rail holds for
-the block and the top-level grid together, because their drops add. The top
-level may therefore drop at most 1.34% up to the straps.
+1.03% (7.2 mV, VDD; VSS 0.97%) at 70.3 mW, the workload's power at TT (run
+r10, sign-off ir and power). The SRAMs count at their stated powers, so the
+figure is an estimate. The limit of 2.5% per rail holds for the block and
+the top-level grid together, because their drops add. The top level may
+therefore drop at most 1.47% up to the straps.
 
 Resets
 ------
@@ -716,20 +716,20 @@ west edge. The chains are stitched by location after placement and again by
 whole clock leaves after the clock trees, with the domains in one order, so
 chains 0 to 5 stay within core_clk. A chain passes from one clock tree to
 another only through a lockup latch, DLLx1 as inserted, and the tree repair
-sized two of the four up to DLLx2. The lengths below are from a walk of the
-final netlist of run r08 (``scripts/scan_chains.tcl``).
+sized three of the four up to DLLx2. The lengths below are from a walk of the
+final netlist of run r10 (``scripts/scan_chains.tcl``).
 
 =====  =========  ===============  ==========
 chain  flops      lockup latches   polarity
 =====  =========  ===============  ==========
-0      1,353      0                inverting
-1      1,353      0                inverting
+0      1,355      0                inverting
+1      1,355      0                inverting
 2      1,354      0                not inverting
-3      1,353      0                inverting
-4      1,353      0                inverting
-5      1,353      0                inverting
-6      1,353      1                inverting
-7      1,353      3                inverting
+3      1,354      0                not inverting
+4      1,354      0                not inverting
+5      1,354      0                not inverting
+6      1,354      2                not inverting
+7      1,354      2                not inverting
 =====  =========  ===============  ==========
 
 Shifting needs scan_mode and scan_en at 1 and scan_clk at up to 100 MHz,
@@ -763,9 +763,12 @@ frame start. Like the other crossings, it needs no constraint at the top
 level.
 
 Release 1.2 is laid out in full with the floorplan, pin order and flow of
-release 1.1. The views under ``views/`` and the figures of these notes are
-still release 1.1's (run r08), because release 1.2's layout has no final
-database yet.
+release 1.1, so its abstract is release 1.1's. The timing models under
+``views/`` are release 1.2's, from run r10. Release 1.2 is not signed off:
+42 inputs on one net of slice 1's line buffer and the scan_out[2] port
+buffer's output are over the library's 320 ps slew limit (344.3 and 326.0
+ps at SS). The port's own budget and every timing check pass with these
+slews.
 
 Open items
 ----------
