@@ -10,46 +10,54 @@ byte lanes with a forwarded clock. A daisy-chained register ring configures
 it. It is implemented flat in ASAP7, with 12 SRAM macros, for 1.0 GHz on
 core_clk at SS (0.63 V, 100 C).
 
-![final layout of run r08, fill hidden](runs/r08_final.png)
+![final layout of run r10, fill hidden](runs/r10_final.png)
 
 **Status: not signed off.** Release 1.2 adds a dropped-frame count to
-STATUS and corrects three faults of release 1.1 (below). Its RTL, testbench
-and documents are complete. Run r10 laid it out from an empty build folder
-with the flow of commit f61b786 as far as the detailed route (0 violations,
-overflow 0, +15.2 ps of core_clk setup at SS on the flow's extraction,
-runs/r10_release_1_2.rst) and was stopped there. The ECO stage, GDS, views
-and make signoff have not run on release 1.2, so it has no sign-off figures. Release 1.1 (commit
-36fe4d9, run r08), which keeps the three faults, is no longer offered, and
-the figures below are its own, kept for comparison until r10's sign-off.
+STATUS and corrects three faults of release 1.1 (below). Run r10 laid it
+out in full, and make signoff on its final database (commit 040d201) ended
+in SIGNOFF FAIL on two checks, with every other check of the command and
+every own check passed:
+
+- electrical: 43 pins over the 320 ps slew limit at SS (44 at FF, worst
+  353.1 ps), 42 of them loads of one 112-load net in slice 1's line buffer
+  (u_slice1/u_line_buffer/net7376, 344.3 ps at SS) and one the scan_out[2]
+  port buffer (326.0 ps). It stands in signoff/pending.
+- crossings: the sign-off configuration still named the scan chain ends
+  of release 1.1. With the ends of release 1.2's stitch (commit e66e0ae)
+  the crossings check passed on the same layout (17 of 17 items).
+
+Release 1.1 (commit 36fe4d9, run r08), which keeps the three faults, is no
+longer offered, and its figures stand beside r10's below for comparison.
 
 ## Targets and results
 
-Release 1.1, run r08 (no longer offered).
+Release 1.2, run r10 (make signoff at 040d201, runs/r10_release_1_2.rst),
+against release 1.1, run r08.
 
-| target | limit | r08 | release 1.0 (r05) | measured by |
+| target | limit | r10 | release 1.1 (r08) | measured by |
 |---|---|---|---|---|
-| burst throughput | >= 1,980 pixels per 1,000 core cycles | 1,999 | | bench workload run |
-| link throughput at 8 bpp | >= 1,200 Mpixel/s | 1,235 | | bench workload run |
-| setup, func, SS / TT / FF with OCV | slack >= 0 | +20.4 / +250.8 / +329.3 ps | +12.5 / +157.4 / +200.4 ps | sign-off slack |
-| hold, func, SS / TT / FF | slack >= 0 | +37.0 / +20.2 / +7.5 ps | +30.1 / +16.0 / +5.7 ps | sign-off slack |
-| lane outputs, func, setup / hold, SS / TT / FF | slack >= 0 | +12.9 / +21.9 / +27.3 ps, +34.8 / +36.0 / +35.7 ps | +21.3 / +28.6 / +33.0 ps, +28.4 / +31.2 / +31.5 ps | sign-off slack |
-| setup, shift, SS / TT / FF | slack >= 0 | +4,389 / +4,476 / +4,526 ps | +4,232 / +4,363 / +4,435 ps | sign-off slack |
-| hold, shift, SS / TT / FF | slack >= 0 | +37.0 / +20.2 / +7.5 ps, the same endpoints as func (below) | +48.1 / +26.2 / +10.6 ps | sign-off slack |
-| lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -5.2 to +27.1 ps (SS), -4.3 to +12.7 ps (FF), the same in both modes | -11.6 to +18.7 ps (SS), -8.5 to +7.0 ps (FF) | lane window script |
-| tx_lclk lane-to-lane skew | <= 150 ps | 0.4 ps (SS), 0.6 ps (FF) | 0.4 ps (SS), 1.0 ps (FF) | clock report |
-| lane_clk insertion to launch flops / tx_lclk pins | <= 350 ps | 148.3 / 217.3 ps at SS | 153.3 / 230.1 ps | clock report |
-| core_clk skew, insertion, SRAM pins counted | <= 60 ps, <= 320 ps at SS (release 1.1; the specification's 80 and 350 ps) | 57.5 ps (SS), 41.3 ps (FF), 308.5 ps | 74.8 ps (SS), 54.4 ps (FF), 343.5 ps | clock report |
-| SRAM clock no later than its earliest launching register at FF | <= 0 ps | 12 of 12, -6.9 to -24.7 ps | 1 of 12 | SRAM clock check |
-| hold-repair cells | at most 3,300 and 243.96 um2 (half of 1.0) | 365, 37.25 um2 | 6,692, 487.92 um2 | hold-cell classes |
-| fetch_clk skew, insertion | <= 80 ps, <= 350 ps | 23.9 ps (SS), 205.6 ps | 31.8 ps (SS), 205.9 ps | clock report |
-| clock-pin slew at TT | <= 60 ps | 48.2 ps at register pins (sign-off clocks); 48.2 ps core_clk, 47.8 fetch_clk, 33.5 lane_clk, 31.7 ring_clk, SRAM pins included (clock report) | 43.2 ps | sign-off clocks, clock report |
-| SLVT share | <= 25% of cells | 3.1% | 2.9% | floorplan check |
-| static IR drop | <= 2.5% per rail | 1.16% VSS (8.1 mV), 1.12% VDD at 70.2 mW, an estimate | 1.30% VSS, 1.27% VDD at 70.4 mW | sign-off ir |
-| slew, capacitance, fanout; a buffer at each port | Liberty's limits | 0 pins over, worst slew 301.9 ps (FF) against 320 ps; every port buffered | worst 304.7 ps | sign-off electrical |
-| DRC, LVS, routing | clean | 0 deck markers in the 77 checked windows, 0 router markers, LVS passes | | sign-off drc, routing, lvs |
-| die area | <= 38,324 um2 | 38,323 um2 (159.84 x 239.76 um) | | sign-off goals |
-| size | about 50,000 placed cells, corrected to the build | 81,685 placed (84,353 synthesized; 76,322 without buffers and ties) at HISTORY_ENTRIES 8 | 88,120 placed | flow stage report, sign-off size |
-| cell area, utilization, power at the workload | reported | 11,177 um2, 54.8%, 70.2 mW | 11,639 um2, 56.0%, 70.4 mW | sign-off placement and power |
+| burst throughput | >= 1,980 pixels per 1,000 core cycles | 1,999 | 1,999 | bench workload run |
+| link throughput at 8 bpp | >= 1,200 Mpixel/s | 1,235 | 1,235 | bench workload run |
+| setup, func, SS / TT / FF with OCV | slack >= 0 | +11.4 / +249.3 / +323.7 ps | +20.4 / +250.8 / +329.3 ps | sign-off slack |
+| hold, func, SS / TT / FF | slack >= 0 | +35.8 / +17.6 / +7.8 ps | +37.0 / +20.2 / +7.5 ps | sign-off slack |
+| lane outputs, func, setup / hold, SS / TT / FF | slack >= 0 | +21.8 / +29.0 / +33.4 ps, +27.4 / +30.4 / +30.9 ps | +12.9 / +21.9 / +27.3 ps, +34.8 / +36.0 / +35.7 ps | sign-off slack |
+| setup, shift, SS / TT / FF | slack >= 0 | +4,389 / +4,474 / +4,524 ps | +4,389 / +4,476 / +4,526 ps | sign-off slack |
+| hold, shift, SS / TT / FF | slack >= 0 | +35.8 / +17.6 / +7.8 ps, the same endpoints as func | +37.0 / +20.2 / +7.5 ps | sign-off slack |
+| lane data window at the pins, SS and FF, both modes | within +-50 ps of tx_lclk | -12.6 to +18.2 ps (SS), -9.1 to +6.6 ps (FF), the same in both modes | -5.2 to +27.1 ps (SS), -4.3 to +12.7 ps (FF) | lane window script |
+| tx_lclk lane-to-lane skew | <= 150 ps | 1.7 ps (SS), 1.4 ps (FF) | 0.4 ps (SS), 0.6 ps (FF) | clock report |
+| lane_clk insertion to launch flops / tx_lclk pins | <= 350 ps | 155.6 / 232.8 ps at SS | 148.3 / 217.3 ps at SS | clock report |
+| core_clk skew, insertion, SRAM pins counted | <= 60 ps, <= 320 ps at SS (release 1.1; the specification's 80 and 350 ps) | 56.6 ps (SS), 45.3 ps (FF), 310.8 ps | 57.5 ps (SS), 41.3 ps (FF), 308.5 ps | clock report |
+| SRAM clock no later than its earliest launching register at FF | <= 0 ps | 12 of 12, -4.9 to -25.5 ps | 12 of 12, -6.9 to -24.7 ps | SRAM clock check |
+| hold-repair cells | at most 3,300 and 243.96 um2 (half of 1.0) | 352, 35.93 um2 | 365, 37.25 um2 | hold-cell classes |
+| fetch_clk skew, insertion | <= 80 ps, <= 350 ps | 15.9 ps (SS), 193.3 ps | 23.9 ps (SS), 205.6 ps | clock report |
+| clock-pin slew at TT | <= 60 ps | 50.0 ps at register pins (sign-off clocks); 50.0 ps core_clk, 43.4 fetch_clk, 31.9 lane_clk, 33.9 ring_clk, SRAM pins included (clock report) | 48.2 ps | sign-off clocks, clock report |
+| SLVT share | <= 25% of cells | 3.2% | 3.1% | floorplan check |
+| static IR drop | <= 2.5% per rail | 1.03% VDD (7.2 mV), 0.97% VSS at 70.3 mW, an estimate | 1.16% VSS, 1.12% VDD at 70.2 mW | sign-off ir |
+| slew, capacitance, fanout; a buffer at each port | Liberty's limits | **missed**: 43 pins over the slew limit at SS, 41 at TT, 44 at FF, worst 353.1 ps (FF) against 320 ps; capacitance 0 pins over; every port buffered | 0 pins over, worst slew 301.9 ps (FF) | sign-off electrical |
+| DRC, LVS, routing | clean | 0 deck markers in the 77 checked windows, 0 router markers, LVS passes | the same | sign-off drc, routing, lvs |
+| die area | <= 38,324 um2 | 38,323 um2 (159.84 x 239.76 um) | the same | sign-off goals |
+| size | about 50,000 placed cells, corrected to the build | 81,831 placed (84,539 synthesized; 76,438 without buffers and ties) at HISTORY_ENTRIES 8 | 81,685 placed (84,353 synthesized) | flow stage report, sign-off size |
+| cell area, utilization, power at the workload | reported | 11,237 um2, 55.0%, 70.3 mW | 11,177 um2, 54.8%, 70.2 mW | sign-off placement and power |
 
 ## Release 1.2
 
@@ -87,16 +95,30 @@ SLVT and pin check, the hold-cell classes and the SRAM clock check.
 
 Open:
 
-- Release 1.2 is not signed off. The rest of run r10 (the ECO stage, fill
-  and GDS), its views and their commit, and make signoff with --record and
-  --release are still to run. views/ and the integration notes' figures are
-  still release 1.1's (r08).
+- Slew (signoff/pending). The ECO stage sizes the drivers of slow nets on
+  the wires of the detailed route stage and then routes every signal net
+  again (below), so it measures wires that the final route replaces. The
+  112-load net u_slice1/u_line_buffer/net7376 (driver BUFx10) read 282.3 ps
+  at SS on the detailed route's wires and 344.3 ps on the final ones. The
+  stage also measures a net's slew at its cell inputs only, so the net from
+  the scan_out[2] port buffer to its pin (326.8 ps on the detailed route's
+  wires, 326.0 ps on the final ones) was never a candidate. The fix is a
+  slew pass on the final wires that also reads output-port nets, with an
+  incremental route of the resized drivers, and it has not run.
+- The ECO stage's incremental route stopped on a router error (DRT-1231)
+  on r10's layout, so the stage now routes every signal net again (73
+  minutes at 31 GB). Its hold repair therefore ran on the wires of the
+  detailed route stage. Sign-off's hold check on the final wires passed.
+- make signoff has not given SIGNOFF PASS on release 1.2, so the release
+  bars (signoff run --release) have not run. The crossings check passed on
+  its own after the configuration change, not in a full run.
 - Each sign-off figure above comes from one run. r08 and r09, two runs of
   release 1.1 from empty build folders with the same flow inputs, did not
   route wire for wire alike (their timing models differ by about 1 ps in 340
   to 505 entries), so a repeat of r10 from an empty build folder may fail
-  the rebuilt check against the committed views by that much. No such
-  repeat has been run for release 1.2.
+  the rebuilt check against the committed views by that much. r10's views
+  were built and committed from r10's own build folder, and no repeat from
+  an empty build folder has been run for release 1.2.
 - The clock tree stage took 3.1 hours of r10's flow, most of it in the step
   that tries each SRAM clock leaf on every parent net with an estimate after
   each trial.
@@ -106,12 +128,13 @@ Open:
   review finding E2 rests on the crossings check, and clearing core_drop at
   a core reset has no visible effect on the bench. The other weaknesses of
   the new bench scenarios are listed in doc/verification.rst.
-- The first reorder SRAM hangs from a level-1 net of the core_clk tree, and
-  the ECO stage holds it back with a slower leaf. core_clk skew has little
-  room at SS against the release limit of 60 ps.
-- Size: 84,353 synthesized and 81,685 placed cells in r08 (84,539 synthesized in r10) with HISTORY_ENTRIES at 8, the bottom of its range. The
-  planned 50,000 cells were an estimate, and the specification gives the
-  size of each unit with its reason.
+- core_clk skew has little room at SS against the release limit of 60 ps.
+  In r10 the ECO stage held u_reorder/u_line1 back by giving its clock leaf
+  the regular threshold voltage instead of SLVT.
+- Size: 84,539 synthesized and 81,831 placed cells in r10 with
+  HISTORY_ENTRIES at 8, the bottom of its range. The planned 50,000 cells
+  were an estimate, and the specification gives the size of each unit with
+  its reason.
 - The timing models give each lane a window narrower on each side than the
   block's own lane skew, close to the 5% derate that the model writer sets
   aside; the 50 ps window is judged on the lane skew (doc/integration.rst).
